@@ -1,0 +1,522 @@
+Goshawk-MFB specification
+=========================
+
+Goshawk-MFB is one 256-mode bank of the predictive modal filter in an
+adaptive-optics real-time controller. Each frame the reconstructor delivers 256
+modal residuals, two a cycle. Two filter lanes turn every residual into a
+pseudo-open-loop (POL) value, run a five-tap predictive FIR over it and send the
+commands on to the mirror-drive formatter, two a cycle. Between bursts a
+statistics unit gathers seven lag products of every mode, and once a programmed
+batch of frames is complete a Toeplitz solver computes new taps for every mode
+and arms them for the next frame.
+
+The block is one flat hard macro in ASAP7, timed at 943 ps (1.06 GHz) at the SS
+corner. It holds seven SRAM macros and about 50,000 placed cells. The ports,
+registers and ring commands are given in the interface specification
+(doc/interface.rst). This document gives the function, the numbers that
+verification needs, the floorplan and the clocking. The bit-exact reference
+model (model/) follows it.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - format
+   * - residual, POL value, command
+     - 16
+     - signed integer
+   * - tap
+     - 18
+     - signed, 2 integer bits including the sign and 16 fraction bits
+       (Q2.16): 1.0 is ``0x10000``, the range is -2.0 to 2.0 - 2^-16
+   * - lane product
+     - 34
+     - signed, exact (16 x 18 bits), 16 fraction bits
+   * - tap sum
+     - 37
+     - signed, exact sum of five products, 16 fraction bits
+   * - lag accumulator
+     - 48
+     - signed integer
+   * - solver words
+     - 32
+     - signed, with 31 fraction bits (lags, error, reflection coefficients) or
+       27 fraction bits (predictor and tap coefficients)
+
+``sat16(x)`` clamps ``x`` to -32768 .. 32767. ``a >>> s`` is an arithmetic shift
+right, which rounds toward minus infinity.
+
+Filter lanes
+------------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+A frame is 128 beats. A beat is a cycle with ``res_valid`` high. The first beat
+of a frame carries ``res_frame_start``, and beat ``p`` (pair ``p``, 0 to 127)
+carries mode ``2p`` in ``res_data[15:0]`` and mode ``2p+1`` in
+``res_data[31:16]``. Beats need not be consecutive: any number of idle cycles
+may fall between them. There is no backpressure.
+
+Lane 0 takes the even mode of each pair and lane 1 the odd one. For mode ``m``
+in frame ``n`` with residual ``res``, the lane computes::
+
+    pol[n] = sat16(res + cmd[n-2])
+    sum    = t0*pol[n] + t1*pol[n-1] + t2*pol[n-2] + t3*pol[n-3] + t4*pol[n-4]
+    cmd[n] = sat16((sum + 2^15) >>> 16)
+
+The taps ``t0`` to ``t4`` are the mode's taps in the active set. The sum is
+exact (37 bits), rounding is half up, and the command saturates. For example,
+with ``t0 = 0x10000`` (1.0) and the other taps zero, ``cmd[n] = pol[n]``. With
+``t0 = 0x08000`` (0.5) and ``pol[n] = 3``, the sum is 98304 and the command is
+``(98304 + 32768) >>> 16 = 2``. With ``pol[n] = -3`` it is
+``(-98304 + 32768) >>> 16 = -1``.
+
+The two commands of a pair leave together on ``cmd_data`` (lane 0 in bits
+15:0, lane 1 in 31:16) with ``cmd_valid`` high for one cycle, in the order in
+which the beats arrived. A beat on ``res_data`` in cycle ``c`` gives its
+command on ``cmd_data`` in cycle ``c + 8``. This latency of 8 cycles is fixed.
+While ``cmd_valid`` is low, ``cmd_data`` holds the last command pair (zero
+after a core reset).
+
+Pipeline
+~~~~~~~~
+
+Edges are counted from the edge ``E0`` at which the input register samples the
+beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - content
+   * - E0
+     - input register
+     - valid, frame start, two residuals
+   * - E1
+     - (history and tap macros)
+     - read address from the input register and the pair counter
+   * - E2
+     - SRAM read register
+     - 128 history bits and 90 tap bits a lane, residual
+   * - E3
+     - operand register
+     - ``pol[n]``, ``pol[n-1..n-4]``, five taps
+   * - E4
+     - product register
+     - five 34-bit products
+   * - E5
+     - tap-sum register
+     - 37-bit sum
+   * - E6
+     - round register
+     - rounded and saturated command
+   * - E7
+     - output register
+     - ``cmd_valid``, ``cmd_data``
+   * - E9
+     - (history macros)
+     - write-back of the new history word
+
+The E2, E3, E4, E5 and E7 registers of both lanes are the sliced registers
+that the slice placement script puts in bit-ordered columns (see
+`Floorplan`_).
+
+History
+~~~~~~~
+
+Each mode has a 128-bit history word. The word that frame ``n`` writes is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 15:0
+     - ``pol[n]``
+   * - 31:16
+     - ``pol[n-1]``
+   * - 47:32
+     - ``pol[n-2]``
+   * - 63:48
+     - ``pol[n-3]``
+   * - 79:64
+     - ``pol[n-4]``
+   * - 95:80
+     - ``pol[n-5]``
+   * - 111:96
+     - ``cmd[n]``
+   * - 127:112
+     - ``cmd[n-1]``
+
+Frame ``n`` reads the word of frame ``n-1``, whose bits 15:0 are ``pol[n-1]``
+and whose bits 127:112 are ``cmd[n-2]``. The words of a pair form one 256-bit
+SRAM word, mode ``2p`` in bits 127:0 and mode ``2p+1`` in bits 255:128.
+
+There are two banks, A and B, each split over two 64x256 macros by the pair's
+high bit: ``u_hist_a0`` holds pairs 0 to 63 of bank A, ``u_hist_a1`` pairs 64
+to 127, and ``u_hist_b0`` and ``u_hist_b1`` the same for bank B. The word
+address is ``p[5:0]``. Every accepted frame start flips the banks. The first
+frame after the init sweep reads bank A and writes bank B, the second reads B
+and writes A, and so on, so in a full frame the lanes read the bank that the
+previous frame wrote and never meet their own write-backs on one macro.
+
+The write-back of a beat reaches its macro at E9. It writes the whole 256-bit
+word, since the macros have no write mask.
+
+Taps
+~~~~
+
+``u_taps`` holds two tap sets at address ``{set, p[6:0]}``. A tap word holds a
+pair: mode ``2p`` in bits 89:0 and mode ``2p+1`` in bits 179:90. Within a mode,
+tap ``tj`` (``j`` = 0 to 4, applied to ``pol[n-j]``) sits in bits
+``18j+17 : 18j``. Bits 255:180 are written as zero by the init sweep, the
+solver and the default reload.
+
+The lanes read the active set (``STATUS.active_set``). The other set is the
+shadow set. A swap is armed by the solver when it has written all 128 words,
+or by the ring's ``SWAP`` command. The first frame start accepted while a swap
+is armed flips the active set, and that frame uses the new set from its first
+beat. The swap is then disarmed.
+
+The shadow set has one writer at a time, so that only complete sets become
+active:
+
+* While the solver runs (``STATUS.solver_busy``) or a swap is armed, the ring's
+  ``RELOAD`` command is refused. While the solver runs, ``SWAP`` is refused.
+  Refused commands change nothing and end with result code ``REFUSED``.
+* A ``RELOAD`` writes the default taps into all 128 words of the shadow set
+  before its command ends, and the solver does not start while a ``RELOAD`` is
+  being executed. A swap can therefore never fall in the middle of a reload.
+* A ring ``WRITE_SRAM`` to ``u_taps`` is bring-up access and is not checked
+  against these rules. It writes the word that it names.
+
+Input checks
+~~~~~~~~~~~~
+
+The input stage counts beats from each frame start and drops beats that cannot
+belong to a frame. A dropped beat produces no command and no write-back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - beat while the core is in reset, frame start or not
+     - dropped (the status is held in reset, so nothing is flagged)
+   * - beat during the init sweep, frame start or not
+     - dropped, ``input_dropped`` set
+   * - beat without frame start before the first frame start after the init sweep
+     - dropped, ``input_dropped`` set
+   * - beat without frame start after pair 127 of a frame (an extra beat)
+     - dropped, ``frame_error`` set, ``FRAME_ERROR_COUNT`` + 1
+   * - frame start before pair 127 of the current frame (a short frame)
+     - the new frame starts and the banks flip; ``frame_error`` set,
+       ``FRAME_ERROR_COUNT`` + 1
+   * - ``res_frame_start`` high with ``res_valid`` low
+     - ignored
+
+Short frames
+~~~~~~~~~~~~
+
+A short frame writes only the pairs that it received. The other words of its
+write bank keep what they held, which is two frames old. The next frame reads
+that bank, so its unreceived pairs see the history of two frames earlier, and
+the frame after that reads the bank in which those pairs were last written.
+
+A short frame can also leave write-backs in flight into the bank that the next
+frame reads. A write-back sampled at E9 of beat ``t`` meets the lane read of a
+beat ``u`` of the next frame on one macro exactly when ``u = t + 8`` (in
+cycles) and both pairs are on the same half. The lane read then wins: the
+write-back is dropped, ``frame_error`` is set and ``FRAME_ERROR_COUNT`` is
+incremented, and the word keeps its older content. For example, a frame of one
+beat followed after seven idle cycles by a full frame makes pair 0's write-back
+meet the new frame's first read.
+
+A frame that does not reach pair 127 starts no statistics pass.
+
+Statistics
+----------
+
+With ``CONTROL.adapt_enable`` set, a statistics pass follows every frame whose
+pair 127 has been written back, unless the current batch is complete or the
+solver is running. For each mode ``m`` the pass adds::
+
+    acc[m][k] += pol_m[n] * pol_m[n-k]        k = 0 .. 6
+
+where ``pol_m[n..n-5]`` come from the bank that the frame wrote (the newer
+word) and ``pol_m[n-6]`` from bits 95:80 of the bank that it read (the older
+word). Products are exact 32-bit values and the accumulators are 48-bit signed
+integers, which wrap. 65,536 frames of full-scale values reach at most 2^46.
+
+``u_acc_lo`` word ``m`` holds lags 0 to 4, lag ``k`` in bits ``48k+47 : 48k``.
+``u_acc_hi`` word ``m`` holds lag 5 in bits 47:0 and lag 6 in bits 95:48. The
+other bits are written as zero.
+
+The statistics unit has ``S`` multipliers (RTL parameter
+``STATS_MULTIPLIERS``, 1 to 4). A mode takes ``max(2, ceil(7/S))`` cycles,
+since the accumulator read and write of a mode need two single-port cycles
+and its seven products need ``ceil(7/S)``. A pass therefore takes
+``256 * max(2, ceil(7/S))`` cycles plus at most 16 cycles of pipeline, which
+is 512 cycles at ``S = 4``. More than four multipliers would not shorten the
+pass. The implemented value is ``S = 4``, which keeps the pass at its
+two-cycle floor. The cell count of trial synthesis is recorded in runs/.
+
+The pass starts within 16 cycles of the write-back of pair 127. A frame start
+accepted while a pass runs stops it: the pass finishes the pair whose history
+it has read, sets ``stats_overrun`` and does not count. The modes that it did
+not reach miss that frame, which the solver tolerates because its result does
+not depend on the scale of the lags.
+
+A completed pass increments ``BATCH_COUNT``. The batch is complete when
+``BATCH_COUNT`` reaches or exceeds ``BATCH_LENGTH + 1`` after a pass, so a
+batch is 1 to 65,536 frames. The solver then starts.
+
+Clearing ``adapt_enable`` stops new passes and keeps ``BATCH_COUNT``. A pass
+or a solver run that has started finishes.
+
+Solver
+------
+
+The solver works through the pairs 0 to 127 and, within a pair, mode ``2p``
+then mode ``2p+1``. For each mode it reads the seven lags and writes zeros
+back, so the next batch starts from cleared accumulators. It then computes the
+mode's taps as below, or takes the default taps (``DEFAULT_TAP0`` to
+``DEFAULT_TAP4``) and increments ``FALLBACK_COUNT`` (saturating at 65,535).
+After both modes it writes the pair's tap word into the shadow set, in a cycle
+without a lane read. When pair 127 is written, the swap is armed,
+``BATCH_COUNT`` returns to zero and ``solver_busy`` falls. A mode takes about
+500 cycles, so a solver run takes about 130,000 cycles.
+
+The taps solve ``R h = [r2 r3 r4 r5 r6]`` with ``R`` the 5x5 symmetric Toeplitz
+matrix of ``r0`` to ``r4``: the two-frame-ahead Wiener predictor over the
+current and four previous POL values.
+
+Definitions
+~~~~~~~~~~~
+
+``rha(x, s)`` rounds ``x / 2^s`` half away from zero:
+``sign(x) * floor((|x| + 2^(s-1)) / 2^s)``.
+
+``div(n, d, f)`` with ``d > 0`` is the truncating quotient
+``sign(n) * floor(|n| * 2^f / d)``. It overflows when
+``|n| * 2^f >= d * 2^31``. The divider makes that comparison before it starts,
+so an overflow never wraps into a plausible value.
+
+Steps for one mode
+~~~~~~~~~~~~~~~~~~
+
+1. Loading. ``L0' = L0 + ((L0 * LOADING) >>> 16)``, computed exactly. If
+   ``L0' <= 0`` the mode falls back.
+2. Lag check. If ``|Lk| > L0'`` for any ``k`` in 1 to 6, the mode falls back.
+3. Normalization. Let ``e = floor(log2(L0'))``. Every lag is shifted by the
+   same amount: ``rk = Lk >>> (e - 30)`` when ``e >= 30``, else
+   ``rk = Lk << (30 - e)``, with ``L0'`` in place of ``L0``. Then ``r0`` lies
+   in ``[2^30, 2^31)`` and every ``rk`` fits 32 bits. The ``rk`` have 31
+   fraction bits.
+4. Recursion. With ``a0 = 2^27`` (1.0 with 27 fraction bits)::
+
+       E  = r0
+       a  = [2^27, 0, 0, 0, 0]
+       h  = [div(r2, r0, 27), 0, 0, 0, 0]
+       for i = 1 .. 4:
+           acc = sum over j = 0 .. i-1 of rha(a[j] * r[i-j], 27)
+           k   = -div(acc, E, 31)
+           a'[j] = a[j] + rha(k * a[i-j], 31)      for j = 1 .. i
+           E   = E + rha(k * acc, 31)
+           g   = r[i+2] - sum over j = 0 .. i-1 of rha(h[j] * r[i-j], 27)
+           mu  = div(g, E, 27)
+           h'[j] = h[j] + rha(mu * a'[i-j], 27)    for j = 0 .. i
+
+   All updates of one line use the values from before that line, and
+   ``a[i]`` and ``h[i]`` are zero before order ``i``. ``acc`` and ``g`` are
+   exact sums (40 bits are enough). The mode falls back when ``div`` overflows
+   (for ``k`` this is ``|acc| >= E``, an error that would not stay positive),
+   when ``E <= 0`` after its update, or when any ``a`` or ``h`` leaves the
+   32-bit range.
+5. Output. ``tj = rha(h[j], 11)``. If any ``tj`` lies outside
+   ``-2^17 .. 2^17 - 1``, the mode falls back. The taps are never saturated
+   one by one, because a predictor with clipped taps has the wrong gain. For
+   example, a smooth mode with three poles at 0.9 has the exact predictor
+   ``[4.86, -5.83, 1.97, 0, 0]``; clipping it to ``[2, -2, 1.97, 0, 0]`` would
+   double its DC gain, so that mode takes the default taps.
+
+A mode whose loaded lag 0 is zero, for instance one that saw only zeros, falls
+back at step 1. With batch length 1, ``pol[n] = 2000``, ``pol[n-1] = 3000``
+and ``LOADING = 0x1000`` (1/16), ``L0' = 4,250,000`` and ``L1 = 6,000,000``,
+so the mode falls back at step 2, where an unchecked divider would have
+computed a reflection coefficient of -1.5.
+
+Memory access and arbitration
+-----------------------------
+
+All seven macros are single-port, with one read or one write a cycle and no
+write mask. Read data is registered in the macro and is used only in the cycle
+after the read. Each macro has a fixed priority, highest first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - priority, highest first
+   * - history
+     - lane read, write-back, init sweep, statistics, ring
+   * - ``u_taps``
+     - lane read, init sweep, solver or ``RELOAD``, ring
+   * - ``u_acc_lo``, ``u_acc_hi``
+     - init sweep, statistics or solver (never both at once), ring
+
+Every arbiter decides from the valid of the input register, which drives the
+lane read address, so a lower requester is granted only in a cycle with no
+lane read. A requester that is not granted holds its request and waits. Lane
+reads of ``u_taps`` happen on every accepted beat, so tap writes go only into
+idle cycles of the input register, including gaps within a frame. The solver
+and ``RELOAD`` write only the shadow set, so a write of theirs that is pending
+across a frame's first beat, last beat or a gap never changes the taps of that
+frame. A ring write into the active set changes the taps of the beats that read
+that word after the write.
+
+Within the ring's own requests there is one command at a time, so two ring
+accesses never meet.
+
+Init sweep
+----------
+
+After a core reset the init sweep writes zeros to every word of the four
+history macros and both accumulator macros, and the reset values of the
+default taps to every word of both tap sets (tap 0 = 1.0, the others zero, bits
+255:180 zero). The macros are written in parallel, so the sweep takes 256
+cycles plus at most 8. After it, the active set is 0, no swap is armed, the
+next frame reads bank A, ``BATCH_COUNT`` is zero and ``STATUS.init_busy``
+falls.
+
+Ring and command execution
+--------------------------
+
+The ring node is a 64-bit shift register clocked by ``ring_clk``. The bit
+order, the command word, the result word and the register map are in the
+interface specification. The ring hands a command to the core on a four-phase
+request and acknowledge pair:
+
+1. On ``ring_update``, with the request and the synchronized acknowledge both
+   low, the ring copies the shift register into its command holding register
+   and raises the request. The holding register has no reset and is loaded only
+   here, so the core always copies a complete command. An update at any other
+   time is ignored and sets the ring's ``update_ignored`` flag.
+2. The core sees the request through a 2-flop synchronizer, copies the command
+   into its own register and executes it. A command waits while the core is in
+   reset or its init sweep.
+3. When the command is done, the core writes its 32-bit result and 2-bit code
+   into the result word, which has no reset, and raises the acknowledge in the
+   next cycle.
+4. The ring sees the acknowledge through its 2-flop synchronizer, copies the
+   result word into its own result register, sets ``result_new`` and drops the
+   request.
+5. The core sees the request low and drops the acknowledge.
+
+The result word changes only in step 3, when no acknowledge is high, so the
+ring's copy in step 4 always takes a settled word.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous active-low pins. Each goes
+through a 2-flop synchronizer in its own domain, and every flop resets
+synchronously. A reset must be held low for at least 8 cycles of its own clock
+(7.6 ns for ``rst_n``, 40 ns for ``ring_rst_n``). A reset takes effect at most 3
+cycles after the pin falls and ends at most 3 cycles after it rises. No port
+accepts a transfer while the logic behind it is in reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset clears the lanes, the input stage, the statistics and solver
+state, the command executor, the configuration registers (to their reset
+values) and the status, and then sets ``core_reset_seen``. Commands in flight
+in the lanes are lost and ``cmd_valid`` is low from the reset until new beats
+come through. The init sweep follows. Residual beats during the reset and the
+sweep are dropped and set ``input_dropped``.
+
+The result word and the ring node are not reset. Until the sweep ends, the core
+neither writes the result word nor raises the acknowledge, so a result that
+the ring is still copying can never change under it. At the end of the sweep:
+
+* If the request has been high without a break since the sweep's fourth cycle,
+  it may have been executed before the reset. It is answered with result code
+  ``ABORTED`` and not executed.
+* A request that rose after that point is executed normally.
+* If the request is low, nothing is done.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+A ring reset clears the shift register, the request, the ring's synchronizer
+and result register and its flags. The command holding register keeps its
+content. The core's configuration, status and macros are kept.
+
+A command that the core has accepted completes. If the core sees the request
+fall before the command is done, it does not write the result word and does not
+raise the acknowledge, so a late acknowledge can never be taken for the next
+command. A new command may be issued in the first ring cycle after the reset
+ends: the core finishes the old command without acknowledging it and then
+accepts the new one, which executes once and returns its own result. A command
+that has not been accepted when its request falls is never executed.
+
+Both together
+~~~~~~~~~~~~~
+
+Each domain behaves as above. After both resets, the ring is idle and the core
+runs its init sweep and then accepts the next command.
+
+Scan and test
+-------------
+
+The RTL has ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``, with
+``scan_out`` tied low. The flow replaces every flip-flop by a scan flip-flop and
+stitches eight chains by location: chains 0 to 6 hold the ``clk`` registers,
+balanced within 10%, and chain 7 the ``ring_clk`` registers. No chain ends on a
+synchronizer's first stage. In mode ``shift`` both clocks run at 10 ns with
+``scan_en`` high and every clock gate open. At-speed capture uses ``func``.
+
+Clock gates
+-----------
+
+Clock gates sit on the statistics unit, the solver, the staging register, the
+history write-back delay line and the lane pipeline. Each is an ASAP7
+integrated clock gate behind the wrapper ``goshawk_clock_gate``, with its test
+enable on ``scan_en``. The SRAMs use their chip enables instead. A gate's enable
+covers every cycle in which a register behind it can change.
+
+Floorplan
+---------
+
+The floorplan chapter, with the derivation of the outline, the macro places,
+the pin sides and the power grid, is doc/floorplan.rst.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 943 ps in ``func``, 10 ns in ``shift``
+     - everything but the ring node
+   * - ``ring_clk``
+     - 5 ns in ``func``, 10 ns in ``shift``
+     - ring node, asynchronous to ``clk``
+
+The crossings between the two clocks are the request and acknowledge (2-flop
+synchronizers), the command holding register (held stable while the request is
+high, copied by the core after the synchronized request) and the result word
+(held stable while the acknowledge is high, copied by the ring after the
+synchronized acknowledge). Their delay is bounded by one ``clk`` period in the
+constraints.
