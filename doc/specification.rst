@@ -193,6 +193,9 @@ active:
 * A ``RELOAD`` writes the default taps into all 128 words of the shadow set
   before its command ends, and the solver does not start while a ``RELOAD`` is
   being executed. A swap can therefore never fall in the middle of a reload.
+* A batch that completes while a swap is armed (for example by a ``SWAP`` just
+  before) starts the solver only after that swap has been taken at the next
+  frame start, so that every solved word lands in one set.
 * A ring ``WRITE_SRAM`` to ``u_taps`` is bring-up access and is not checked
   against these rules. It writes the word that it names.
 

@@ -173,6 +173,7 @@ class GoshawkModel:
         self.active_set = 0
         self.swap_armed = False
         self.solver_running = False
+        self.solver_waiting = False
         self.uncertain = set()
 
         # Init sweep
@@ -324,6 +325,12 @@ class GoshawkModel:
             self.active_set ^= 1
             self.swap_armed = False
 
+        # A batch that completed under an armed swap starts the solver now
+        if self.solver_waiting:
+            self.solver_waiting = False
+            self.solver_running = True
+            self.solver_pair = 0
+
         self.read_bank = self.next_read_bank
         self.write_bank = 1 - self.read_bank
         self.next_read_bank = self.write_bank
@@ -385,7 +392,7 @@ class GoshawkModel:
     # Statistics
 
     def _frame_complete(self, cycle):
-        if self.control & 1 and not self.solver_running:
+        if self.control & 1 and not self.solver_running and not self.solver_waiting:
             self.pass_due = {"cycle": cycle, "newer": self.write_bank, "older": self.read_bank}
 
     def _idle_since_last_beat(self, cycle):
@@ -416,8 +423,11 @@ class GoshawkModel:
         if self.batch_count >= self.batch_length + 1:
             if self.background is not None:
                 raise ScenarioError("batch completed while a background command runs")
-            self.solver_running = True
-            self.solver_pair = 0
+            if self.swap_armed:
+                self.solver_waiting = True
+            else:
+                self.solver_running = True
+                self.solver_pair = 0
 
     def lags(self, mode):
         lo = self.acc_lo[mode]
