@@ -1,0 +1,60 @@
+# Commands of the tools that the flow runs; flow/flow.mk includes this file
+
+# Synthesis
+SYNTHESIS_EXE := gatesyn
+SYNTHESIZE = $(SYNTHESIS_EXE) tools/synth.tcl
+
+# Place and route: the stock flow and the project's own layout scripts
+LAYOUT_EXE := /usr/local/bin/laypnr
+LAYOUT_SCRIPT = $(LAYOUT_EXE) -exit -no_splash -threads $(FLOW_THREADS)
+
+# Equivalence of the RTL and a layout netlist
+# The check refuses inputs in its own folder or behind a link, so it runs in
+# the real folder with its inputs one level below. Macros are compared at
+# their pins, scan_en is held low and the scan outputs, which only the
+# layout drives, are left out of both sides.
+EQUIVALENCE_EXE := eqcheck
+comma := ,
+empty :=
+space := $(empty) $(empty)
+LIBRARY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIVALENCE_LIBS = $(foreach vt,LVT SLVT, \
+    $(LIBRARY_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIBRARY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIBRARY_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIBRARY_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIBRARY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(foreach macro,fakeram7_64x256 fakeram7_256x256 fakeram_256x128,$(LIBRARY_DIR)/$(macro).lib)
+
+# Words: work folder (real path), RTL files
+define equivalence_reference
+	$(SYNTHESIS_EXE) ref --top goshawk_mfb --remove-port scan_out \
+	    $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
+	    --findings $(1)/inputs/reference.findings -o $(1)/inputs/reference.v $(2)
+endef
+
+# Words: work folder (real path), netlist inside inputs/, hints folder inside inputs/
+define equivalence_job
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+	    "  - ['inputs/$(2)', 'inputs/reference.v.boxes']" \
+	    "verilog_design1_top: 'goshawk_mfb'" \
+	    "verilog_design2_top: 'goshawk_mfb'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBS)))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['clk', 'ring_clk']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['inputs/$(3)']" \
+	    "threads: $(FLOW_THREADS)" \
+	    "budget_wall_s: 3600" \
+	    "report_json: 'report.json'" \
+	    "log_file: 'eqcheck.log'" > $(1)/job.yaml
+endef
+
+define equivalence_run
+	cd $(1) && $(EQUIVALENCE_EXE) --config job.yaml
+endef
