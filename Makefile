@@ -1,0 +1,35 @@
+# Goshawk-MFB build
+#
+# make test       what CI runs (see .ci/run)
+# make vectors    regenerate the test cases from the reference model
+# make signoff    rebuild every result from a clean checkout and run sign-off
+
+SHELL := /bin/bash
+PYTHON ?= python3
+BUILD ?= build
+
+.PHONY: all test model-test vectors vectors-check bench signoff-ci clean
+
+all: test
+
+include tools/tools.mk
+include flow/flow.mk
+
+# Reference model and vectors
+model-test:
+	$(PYTHON) model/test_model.py
+
+vectors:
+	$(PYTHON) tests/gen_cases.py
+
+vectors-check:
+	$(PYTHON) tests/gen_cases.py --check
+
+# Sign-off groups that need only the sources
+signoff-ci:
+	signoff run signoff/goshawk_mfb.toml --only lock,design,bench
+
+test: model-test vectors-check signoff-ci ci-flow equivalence early floorplan-check
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/signoff

@@ -1,0 +1,437 @@
+Goshawk-MFB floorplan
+=====================
+
+Goshawk-MFB is laid out as one flat hard macro with seven SRAM macros along
+its north edge and the two filter lanes in a band along its south edge. Data
+enters on the west edge, runs east through the lanes and leaves on the east
+edge. The history macros sit in the north-west corner above the read
+registers, and the tap and accumulator macros stand in one row east of them.
+Clock, resets, the register ring and the scan ports are on the south edge.
+
+The scripts that build it are in flow/: ``plan.tcl`` holds the figures below,
+``macros.tcl`` places the macros and the channel blockages, ``pins.tcl`` the
+pins, ``pdn.tcl`` the power grid and ``slices.tcl`` the lane registers. They
+find the macros and registers by their instance names.
+
+Outline
+-------
+
+The outline is derived from the synthesized netlist at 56% starting
+utilization and a 3:2 core. Every flop is counted at the area of the scan
+flop that replaces it, and the macros at their LEF size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - standard cells, with scan flops (35,891 cells, 6,242 flops)
+     - 5,532.8 um2
+   * - macros (four 33.25 x 46.8, two 33.25 x 84, one 16.72 x 84)
+     - 13,214.9 um2
+   * - core area at 56%
+     - (5,532.8 + 13,214.9) / 0.56 = 33,478 um2
+   * - core width, sqrt(1.5 x 33,478) on the 0.054 um site
+     - 224.100 um (4,150 sites)
+   * - core height, width / 1.5 on an even number of 0.27 um rows
+     - 149.580 um (554 rows)
+   * - starting utilization
+     - 55.9%
+   * - die, with 2.16 um (8 rows) around the core for pins
+     - 228.420 x 153.900 um
+
+``make outline`` repeats this from the netlist and writes flow/outline.mk.
+The outline is fixed at RTL freeze, so the flow never remakes it by itself.
+
+Macros
+------
+
+The four history macros form a 2x2 block in the north-west corner, bank A
+above bank B. Each pair faces the pin channel that runs down the middle of
+the block: the west column is mirrored (MY) so that its pins face east, the
+east column is unturned (R0) with its pins facing west. Both keep their read
+pins at the lower end, where the channel opens into the south band. The tap
+macro and the two accumulator macros stand east of the block, flush with the
+north edge, each unturned with its pins facing west into its own channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - orientation
+     - lower left (um)
+     - upper right (um)
+   * - ``u_hist_a0``
+     - fakeram7_64x256
+     - MY
+     - 2.160, 104.928
+     - 35.410, 151.728
+   * - ``u_hist_a1``
+     - fakeram7_64x256
+     - R0
+     - 65.394, 104.928
+     - 98.644, 151.728
+   * - ``u_hist_b0``
+     - fakeram7_64x256
+     - MY
+     - 2.160, 58.128
+     - 35.410, 104.928
+   * - ``u_hist_b1``
+     - fakeram7_64x256
+     - R0
+     - 65.394, 58.128
+     - 98.644, 104.928
+   * - ``u_taps``
+     - fakeram7_256x256
+     - R0
+     - 110.646, 67.728
+     - 143.896, 151.728
+   * - ``u_acc_lo``
+     - fakeram7_256x256
+     - R0
+     - 153.900, 67.728
+     - 187.150, 151.728
+   * - ``u_acc_hi``
+     - fakeram_256x128
+     - R0
+     - 195.156, 67.728
+     - 211.876, 151.728
+
+Macro origins are snapped to the site grid in x and to the 48 nm M4 pitch in
+y, so that the macros' M4 pins sit on routing tracks. That leaves the north
+edges 12 nm below the core edge.
+
+Pin channels and keep-outs
+--------------------------
+
+Every macro pin is on M4 at the macro's vertical edge, one per track. A pin's
+wire leaves on M4 and turns onto a vertical track in the channel, so a channel
+is sized by the pins of the columns that face it. We count about 50 vertical
+tracks per um on M3 and M5 together, and let M5 and M7 over the
+macros, which block only M1 to M4, take what does not fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - pins facing it
+     - width
+   * - history, between the two history columns
+     - 4 x 521
+     - 30 um
+   * - tap macro, east of the history block
+     - 523
+     - 12 um
+   * - ``u_acc_lo``
+     - 523
+     - 10 um
+   * - ``u_acc_hi``
+     - 267
+     - 8 um
+
+The history channel is narrower than the rule gives (42 um), because the core
+width leaves only 14.4 um east of ``u_acc_hi``. It is the placement's
+congestion hot spot (see `Placement results`_).
+
+Rows are cut 2 um around every macro, and no cell is placed there. A soft
+placement blockage covers each channel from the top of its macros down to
+their lower edge, so that the global placer leaves the channels to the
+router, while repair can still put buffers next to the macro pins. Hold
+repair needs that room at the SRAM inputs.
+
+South band and lanes
+--------------------
+
+The band runs below the history block, from the core's south edge at 2.16 um
+to 56.14 um (the history block's lower edge less the 2 um keep-out). Its 199
+rows are split between the lanes: lane 0 takes rows 0 to 98 (2.16 to
+28.89 um) and lane 1 rows 99 to 197 (28.89 to 55.62 um). East of the history
+block the band grows by 9.6 um under the tap and accumulator macros, which
+end higher. The court of the history path (input registers, 4:1 read mux,
+write-back delay line) fills the band below the history block, and the
+statistics unit and the solver the band under the accumulators and the strip
+east of ``u_acc_hi``.
+
+The slice script places the lanes' sliced registers in bit-ordered columns
+and fixes them. A stage's registers are sorted by register name and bit index
+and fill its columns from the bottom of a block centred in the lane's rows,
+one register on every other row. The
+columns of one stage stand a cell width apart. Both spacings keep the pins of
+a column from crowding the routing tracks through it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers of a lane
+     - registers a lane
+     - columns a lane
+     - x of the first column (um)
+   * - read, history
+     - ``read_history_q`` (112 bits), ``read_residual_q``
+     - 128
+     - 3
+     - 46.76, centred on the history channel's mouth
+   * - read, taps
+     - ``read_taps_q``
+     - 90
+     - 2
+     - 102.22, centred on the tap channel's mouth
+   * - operand
+     - ``operand_pol_q``, ``operand_taps_q``
+     - 170
+     - 4
+     - 112.65, at the tap macro's west edge
+   * - product
+     - ``product_q``
+     - 170
+     - 4
+     - 163.77, after 45% of the band east of the operand
+   * - tap-sum
+     - ``sum_q`` (bits 36:15)
+     - 22
+     - 1
+     - 197.86, after 75% of it
+   * - output
+     - ``out_q``
+     - 16
+     - 1
+     - 222.83, at the east edge
+
+The gap between the operand and product columns is the widest, since the
+five 16 x 18 multipliers of each lane sit in it. Bit ``i`` of ``out_q`` is on
+row ``floor((i + 0.5) x 99 / 16)`` of its lane, level with ``cmd_data[i]``
+(lane 0) or ``cmd_data[i + 16]`` (lane 1) on the east edge.
+
+The registers are fixed, but not dont_touch: that would keep the scan
+stitching, the clock tree and hold repair off their pins. The slot of every
+register goes to ``slices.tsv`` in the flow's results. The placement check
+(``make check-slices``, run after placement and after the clock tree) holds
+every register to its slot within 2 um and to a fixed status, so that no
+repair or tree step can have moved it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - position
+   * - ``res_data[15:0]``
+     - west
+     - M4
+     - in lane 0's rows, bit ``i`` on the row of ``out_q`` bit ``i``
+   * - ``res_data[31:16]``
+     - west
+     - M4
+     - the same in lane 1's rows
+   * - ``res_valid``, ``res_frame_start``
+     - west
+     - M4
+     - just below lane 1
+   * - ``cmd_data[15:0]``, ``cmd_data[31:16]``
+     - east
+     - M4
+     - level with the output registers of lanes 0 and 1
+   * - ``cmd_valid``
+     - east
+     - M4
+     - just below lane 1
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - south
+     - M5
+     - middle of the edge, 4 um apart
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_shift``,
+       ``ring_capture``, ``ring_update``, ``ring_out``, ``scan_in[7]``,
+       ``scan_out[7]``
+     - south
+     - M5
+     - 1 um apart from 27% of the width
+   * - ``scan_in[k]``, ``scan_out[k]``, k = 0 to 6
+     - south
+     - M5
+     - 2 um either side of the middle of the k-th seventh of the width
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - the M9 straps of the grid
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch of one net (um)
+   * - M1, M2
+     - rails on the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps, and the macro grid onto the SRAMs' M4 bars
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - mesh
+     - 0.544
+     - 21.6
+   * - M8
+     - mesh, supply only
+     - 1.6
+     - 21.6
+   * - M9
+     - mesh, supply only, the block's supply pins
+     - 1.6
+     - 21.6
+
+The SRAMs' supply pins are M4 bars across their whole width. The core grid's
+M5 straps run over the macros, and a macro grid adds the vias from M4 to M5
+there. Vias from M6 to M7 are spread to a cut pitch of 78 nm and from M8 to
+M9 to 114 nm, because pdngen's default arrays break the kit's via spacing.
+M8 and M9 carry no signal.
+
+The mesh pitch is sized for the static drop limit of 2% per rail. With about
+60 mW on 0.035 mm2 at 0.70 V, the current density is
+
+    J = 60 mW / 0.70 V / 35,000 um2 = 2.45 uA/um2.
+
+Each layer is a set of straps of width ``w`` at pitch ``p``, each collecting
+the current of a strip ``p`` wide and fed by the layer above every ``L``.
+The drop midway between two feeds is ``J p (Rs / w) L^2 / 8``, with the sheet
+resistance ``Rs`` of the extraction rules. The block's supply pins, the M9
+straps, are the source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - Rs (ohm/sq)
+     - w (um)
+     - p (um)
+     - L (um)
+     - drop (mV)
+   * - M1 and M2 rails (27.9 ohm/um together)
+     - 1.27, 0.83
+     - 0.018
+     - 0.54
+     - 5.4
+     - 0.13
+   * - M5
+     - 0.46
+     - 0.12
+     - 5.4
+     - 5.4
+     - 0.19
+   * - M6
+     - 0.38
+     - 0.288
+     - 5.4
+     - 21.6
+     - 1.02
+   * - M7
+     - 0.40
+     - 0.544
+     - 21.6
+     - 21.6
+     - 2.27
+   * - M8
+     - 0.40
+     - 1.6
+     - 21.6
+     - 21.6
+     - 0.77
+   * - total
+     -
+     -
+     -
+     -
+     - 4.4 (0.63%)
+
+The sum takes the worst point of every layer at once, so it is an upper bound
+of the mesh's own drop, with the vias left out. It leaves more than half of
+the 14 mV per rail for the vias, for the SRAMs, whose estimated 18.5 mW comes
+in on their M4 bars, and for the share that the chip's own grid takes above
+the block. The M7 straps take 5% of that layer's tracks, and M8 and M9 carry
+nothing else. A 10.8 um pitch on M7 to M9 would halve the drop and take 10%
+of M7.
+
+Scan
+----
+
+After the floorplan every flop is replaced by the scan flop of the same drive
+and threshold (``DFFHQNx*`` by ``SDFHx*``). Both have only the inverted
+output, so a chain inverts at every stage, and the function is unchanged
+while ``scan_en`` is low. Synthesis bars ``DFFHQx4``, which has no scan twin,
+and the asynchronous and falling-edge flops.
+
+After the global placement the flops are stitched by location into eight
+chains. Chains 0 to 6 hold the 6,089 ``clk`` flops, 869 or 870 each. Each takes a
+strip of the die in x and runs up and down stripes about 8 um wide, so that
+it starts and ends at the south edge where its ports are. Chain 7 holds the
+153 ``ring_clk`` flops. The two stages of a synchronizer stay next to each
+other in a chain, first stage first, so the first stage feeds only its second
+stage and no chain ends on it. Each ``scan_in`` port drives its chain through
+a buffer, and the last flop of a chain takes over the tie that held its
+``scan_out`` low in the RTL. The order is written to ``scan_chains.tsv`` in
+the flow's results. ``scan_en`` reaches every scan flop and clock gate
+through a buffer tree that placement builds.
+
+Placement results
+-----------------
+
+These figures are from the placement of the full RTL as it stood at the
+last run, with placement parasitics, the slow corner for setup and both
+corners for hold. The RTL was still changing, and so are they.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after detailed placement
+     - after the clock tree and repair
+   * - cells (no taps, no fill)
+     - 38,779
+     - 44,967
+   * - SLVT share of cells
+     - 10.2%
+     - 17.2%
+   * - setup WNS / TNS at SS
+     - -81.9 ps / -5,659 ps
+     - +24.4 ps / 0
+   * - hold WNS
+     - +4.0 ps, ideal clocks
+     - +18.6 ps
+   * - sliced registers within 2 um of their slots
+     - 1,192 of 1,192
+     - 1,192 of 1,192
+
+Before repair, the worst paths run through the lanes' 16 x 18 products
+(``operand_pol_q`` and ``operand_taps_q`` to ``product_q``, -81.9 ps), the
+statistics products (-43.0 ps) and the solver's multiplier (-24.1 ps). Repair
+after the clock tree closes them by sizing and by moving cells to SLVT. The
+SRAM read paths keep 458 ps (history) and 567 ps (taps), and the address path
+from the input register to the far history macro 104 ps (7 ps before
+repair). Hold repair puts in 6,119 buffers, 4,335 of them on the shift paths
+from one scan flop to the next.
+
+Global routing of the repaired design overflows the router's derated
+capacity by 909 tracks on 868 gcell edges, with 28.3% of the tracks used and
+no edge short of real tracks. The tightest spot is the mouth of the history
+channel at the lower west corner of ``u_hist_b1``, at 113% of what detailed
+routing can fill, and 1.6% of the die is above 100%. About 2,100 history read
+and write wires leave through that mouth. The figure moves with the netlist:
+an earlier synthesis of the RTL gave 413 tracks on 400 edges. On an older RTL
+still, a 24 um channel with a register on every row of the slice
+columns overflowed by 1,113 tracks on 1,056 edges, and the 30 um channel with
+the spread columns by 916 tracks on 856 edges.

@@ -1,0 +1,126 @@
+# Layout flow: synthesis, floorplan and placement, with the CI checks
+
+FLOW_THREADS ?= 8
+FLOW_BUILD := build/flow
+FLOW_WORK := $(abspath $(FLOW_BUILD))/orfs
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/goshawk_mfb/base
+SYNTH_DIR := $(FLOW_BUILD)/synth
+NETLIST := $(SYNTH_DIR)/goshawk_mfb.v
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+# DFFHQx4 has no scan twin and the platform's settings would let it in again.
+# The list is therefore given on make's command line, which they can't
+# override.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG* DHL* DLL*
+
+# The netlist comes from the project's own synthesis. The stock flow is told
+# that its synthesis results are up to date, so that it never redoes them.
+STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+    OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) \
+    DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+    -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.mk flow/plan.tcl flow/pins.tcl flow/scan_swap.tcl \
+    flow/macros.tcl flow/pdn.tcl flow/slices.tcl constraints/flow.sdc constraints/interface.sdc
+PLACE_SCRIPTS := flow/scan_stitch.tcl
+
+.PHONY: synth outline floorplan place cts ci-flow equivalence early floorplan-check check-slices ci-checks floorplan-picture global-route timing-report
+
+# Synthesis
+$(NETLIST): $(RTL_FILES) tools/synth.tcl constraints/flow.sdc constraints/interface.sdc $(wildcard design.json)
+	@test -n "$(RTL_FILES)" || { echo "design.json names no RTL files"; exit 1; }
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) $(SYNTH_DIR) constraints/flow.sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+$(FLOW_RESULTS)/1_synth.odb: $(NETLIST)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	echo "source $(abspath constraints/flow.sdc)" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+	$(STOCK_FLOW) synth
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+# The outline is fixed at RTL freeze, so it is made on request only
+outline: $(NETLIST)
+	NETLIST=$(abspath $(NETLIST)) OUTLINE_FILE=$(abspath flow/outline.mk) $(LAYOUT_SCRIPT) flow/outline.tcl
+
+# Floorplan: pins, scan swap, macros, taps, grid and slices
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
+	$(STOCK_FLOW) clean_floorplan clean_place clean_cts clean_route
+	$(STOCK_FLOW) floorplan
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+# Placement: global placement, scan stitching, repair and detailed placement
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	$(STOCK_FLOW) clean_place clean_cts clean_route
+	$(STOCK_FLOW) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(STOCK_FLOW) place
+
+place: $(FLOW_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory check-slices CHECK_DB=$<
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/post_cts.tcl
+	$(STOCK_FLOW) clean_cts clean_route
+	$(STOCK_FLOW) cts
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+	$(MAKE) --no-print-directory check-slices CHECK_DB=$<
+
+# Global routing, for the congestion map
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(STOCK_FLOW) clean_route
+	$(STOCK_FLOW) $(FLOW_RESULTS)/5_1_grt.odb
+
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+
+# Checks on a database: the newest that the flow wrote, unless given
+CHECK_DB ?= $(firstword $(shell ls -t $(wildcard $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb) 2>/dev/null))
+CHECK_ENV = DATABASE=$(CHECK_DB) RESULTS=$(FLOW_RESULTS) FLOW_HOME=$(FLOW_HOME) \
+    SDC=$(abspath constraints/flow.sdc) CONFIG=$(abspath flow/config.mk)
+
+check-slices:
+	$(CHECK_ENV) $(LAYOUT_SCRIPT) flow/check_slices.tcl
+
+timing-report:
+	$(CHECK_ENV) $(if $(findstring 4_cts,$(CHECK_DB)),CLOCK_TREE_BUILT=1) $(LAYOUT_SCRIPT) flow/report_timing.tcl
+
+floorplan-check:
+	$(CHECK_ENV) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+
+ci-checks:
+	$(CHECK_ENV) $(LAYOUT_SCRIPT) flow/ci_checks.tcl
+
+# CI: synthesis through global placement, then the database's own checks
+ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory floorplan-check ci-checks CHECK_DB=$<
+
+# Equivalence of the RTL and the flow's last netlist
+EQUIVALENCE_DIR = $(realpath $(FLOW_BUILD))/equivalence
+equivalence: $(FLOW_RESULTS)/3_3_place_gp.odb
+	@test -n "$(RTL_FILES)" || { echo "design.json names no RTL files"; exit 1; }
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/inputs
+	DATABASE=$(firstword $(shell ls -t $(wildcard $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_place.odb))) \
+	    NETLIST=$(EQUIVALENCE_DIR)/inputs/layout.v $(LAYOUT_SCRIPT) flow/write_netlist.tcl
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/inputs/stages
+	$(call equivalence_reference,$(EQUIVALENCE_DIR),$(abspath $(RTL_FILES)))
+	$(call equivalence_job,$(EQUIVALENCE_DIR),layout.v,stages)
+	$(call equivalence_run,$(EQUIVALENCE_DIR))
+
+# Early sign-off on the placed layout
+PLACED_DEF := $(FLOW_BUILD)/goshawk_mfb_placed.def
+$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
+	DATABASE=$< DEF=$(abspath $@) $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+early: $(PLACED_DEF)
+	signoff run signoff/goshawk_mfb.toml --early $(PLACED_DEF)
+
+# Floorplan picture of a database, with the gcells of a congestion report
+# of the router (CONGESTION=file) where one is given
+floorplan-picture:
+	DATABASE=$(CHECK_DB) DEF=$(abspath $(FLOW_BUILD))/picture.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+	python3 flow/picture.py $(FLOW_BUILD)/picture.def $(FLOW_BUILD)/floorplan.png $(FLOW_RESULTS)/slices.tsv $(CONGESTION)

@@ -1,0 +1,171 @@
+# Slice placement of the lane registers
+
+# The read, operand, product, tap-sum and output registers of both lanes go
+# into bit-ordered columns in the south band, west to east in that order,
+# lane 1 above lane 0. They are placed after the taps and the grid, and
+# fixed so that no later step moves them. They are not made dont_touch, as
+# that would keep the scan stitching, the clock tree and hold repair off
+# their pins. The slots go to slices.tsv for the placement check.
+
+source [file join [file dirname [info script]] plan.tcl]
+
+set stages {read operand product sum out}
+set stage_pattern(read) {read_[a-z0-9_]*_q}
+set stage_pattern(operand) {operand_[a-z0-9_]*_q}
+set stage_pattern(product) {product_q}
+set stage_pattern(sum) {sum_q}
+set stage_pattern(out) {out_q}
+# Each register takes every other row and the columns stand a cell apart,
+# so that the wires into and across a column find tracks.
+set row_step 2
+set column_gap 1.08
+
+# Column positions from the macros: the history read registers at the mouth
+# of the history channel, the tap read registers at the mouth of the tap
+# channel, then the operand, product and tap-sum columns across the band.
+# The product column leaves the widest gap, for the multipliers before it.
+foreach inst [$plan::block getInsts] {
+    if {[regexp {^(u_[a-z0-9_]+)[./]u_macro$} [$inst getName] -> wrapper]} {
+        set box [$inst getBBox]
+        set left_edge($wrapper) [expr {[$box xMin] / double($plan::dbu)}]
+        set right_edge($wrapper) [expr {[$box xMax] / double($plan::dbu)}]
+    }
+}
+set history_mouth [expr {($right_edge(u_hist_b0) + $left_edge(u_hist_b1)) / 2}]
+set taps_mouth [expr {($right_edge(u_hist_b1) + $left_edge(u_taps)) / 2}]
+set operand_left [expr {$left_edge(u_taps) + 2.0}]
+set span [expr {$plan::core_x1 - $operand_left}]
+set column_left(operand) $operand_left
+set column_left(product) [expr {$operand_left + 0.45 * $span}]
+set column_left(sum) [expr {$operand_left + 0.75 * $span}]
+
+# Find the registers
+set dbu $plan::dbu
+foreach inst [$plan::block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set name [$inst getName]
+    if {![regexp {^u_lane([01])[./]([a-z0-9_]+)((?:\\?\[[0-9]+\\?\])*)} $name -> lane register indexes]} continue
+    foreach stage $stages {
+        if {[regexp "^$stage_pattern($stage)\$" $register]} {
+            set key [lmap index [regexp -all -inline {[0-9]+} $indexes] {format %05d $index}]
+            lappend found($lane,$stage) [list $register $key $inst]
+            break
+        }
+    }
+}
+foreach lane {0 1} {
+    foreach stage $stages {
+        if {![info exists found($lane,$stage)]} {
+            error "lane $lane has no $stage registers"
+        }
+        set found($lane,$stage) [lsort -index 1 [lsort -index 0 $found($lane,$stage)]]
+    }
+}
+
+# Sites taken by taps and other fixed cells, by row
+set rows {}
+foreach row [$plan::block getRows] {
+    set origin [$row getOrigin]
+    dict set rows [lindex $origin 1] [list [lindex $origin 0] $row]
+}
+set taken {}
+foreach inst [$plan::block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc free_x {y x width} {
+    upvar taken taken
+    if {![dict exists $taken $y]} {
+        return $x
+    }
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach span [dict get $taken $y] {
+            lassign $span left right
+            if {$x < $right && $x + $width > $left} {
+                set x $right
+                set moved 1
+            }
+        }
+    }
+    return $x
+}
+
+set slots {}
+
+# Place one group of registers in bit-ordered columns from x left, centred
+# in the lane's rows, and fix them
+proc place_columns {registers lane stage left} {
+    upvar rows rows taken taken slots slots column_gap column_gap row_step row_step
+    set dbu $plan::dbu
+    set count [llength $registers]
+    set width [expr {[[[lindex $registers 0 2] getMaster] getWidth] / double($dbu)}]
+    set columns [expr {int(ceil(double($count) / ($plan::lane_rows / $row_step)))}]
+    set height [expr {int(ceil(double($count) / $columns))}]
+    set first_row [expr {($plan::lane_rows - $row_step * ($height - 1)) / 2}]
+    set index 0
+    foreach entry $registers {
+        set inst [lindex $entry 2]
+        set column [expr {$index / $height}]
+        if {$stage eq "out" && $count == 16} {
+            set row [plan::word_row $index]
+        } else {
+            set row [expr {$first_row + $row_step * ($index % $height)}]
+        }
+        set y [expr {round(($plan::lane_bottom($lane) + $row * $plan::row_height) * $dbu)}]
+        if {![dict exists $rows $y]} {
+            error "no row at y [expr {$y / double($dbu)}] for [$inst getName]"
+        }
+        lassign [dict get $rows $y] row_x row_object
+        set site [expr {round($plan::site_width * $dbu)}]
+        set x [expr {($left + $column * ($width + $column_gap)) * $dbu}]
+        set x [expr {$row_x + round(($x - $row_x) / $site) * $site}]
+        set x [free_x $y $x [[$inst getMaster] getWidth]]
+        if {$x + [[$inst getMaster] getWidth] > [[$row_object getBBox] xMax]} {
+            error "no room in row [$row_object getName] for [$inst getName]"
+        }
+        $inst setOrient [$row_object getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        dict lappend taken $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+        lappend slots [list [$inst getName] $lane $stage [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr index
+    }
+    puts [format "slices: lane %d %-8s %4d registers in %d columns from x %.2f" $lane $stage $count $columns $left]
+}
+
+foreach lane {0 1} {
+    foreach stage $stages {
+        set registers $found($lane,$stage)
+        set width [expr {[[[lindex $registers 0 2] getMaster] getWidth] / double($plan::dbu) + $column_gap}]
+        if {$stage eq "read"} {
+            set placed 0
+            foreach {centre names} [list $history_mouth {read_history_q read_residual_q} $taps_mouth {read_taps_q}] {
+                set group [lsearch -all -inline -regexp -index 0 $registers "^([join $names |])\$"]
+                set columns [expr {int(ceil(double([llength $group]) / ($plan::lane_rows / $row_step)))}]
+                place_columns $group $lane $stage [expr {$centre - $columns * $width / 2}]
+                incr placed [llength $group]
+            }
+            if {$placed != [llength $registers]} {
+                error "lane $lane has read registers outside the two mouths"
+            }
+        } elseif {$stage eq "out"} {
+            set columns [expr {int(ceil(double([llength $registers]) / ($plan::lane_rows / $row_step)))}]
+            place_columns $registers $lane $stage [expr {$plan::core_x1 - $columns * $width - 1.0}]
+        } else {
+            place_columns $registers $lane $stage $column_left($stage)
+        }
+    }
+}
+
+set slot_file [file join $::env(RESULTS_DIR) slices.tsv]
+set out [open $slot_file w]
+puts $out "# instance\tlane\tstage\tx_um\ty_um"
+foreach slot $slots {
+    puts $out [join $slot "\t"]
+}
+close $out
+puts "slices: [llength $slots] registers fixed, slots in $slot_file"
