@@ -384,6 +384,14 @@ across a frame's first beat, last beat or a gap never changes the taps of that
 frame. A ring write into the active set changes the taps of the beats that read
 that word after the write.
 
+The four history macros share one registered 256-bit write-data bus, and
+the two macros of each column (``u_hist_a0`` with ``u_hist_b0``, ``u_hist_a1``
+with ``u_hist_b1``) share one read-data bus. Two ring rules follow from that.
+A ring write to a history macro first loads the bus in a cycle without a
+write-back or init write and is written in the next free cycle, so it waits
+behind write-backs. A ring read of a history macro also waits while a lane read
+uses the other macro of its column.
+
 Within the ring's own requests there is one command at a time, so two ring
 accesses never meet.
 

@@ -200,6 +200,25 @@ module goshawk_cmd_exec (
     assign memory_access_valid = (target <= 4'd6) & ((target >= 4'd4) | (address <= 8'd63));
     assign reload_refused = solver_busy | swap_armed;
 
+    // staging segment select
+    // The segment is picked by explicit compares, because a variable
+    // part-select of the 256-bit register reads as a shift with undefined
+    // bits outside the word in some tools.
+    reg [31:0]  staging_segment;
+    reg [255:0] staging_next;
+    integer     segment;
+
+    always @(*) begin
+        staging_segment = 32'd0;
+        staging_next = staging_q;
+        for (segment = 0; segment < 8; segment = segment + 1) begin
+            if (address[2:0] == segment[2:0]) begin
+                staging_segment = staging_q[32*segment +: 32];
+                staging_next[32*segment +: 32] = data;
+            end
+        end
+    end
+
     // completion of a command
     always @(*) begin
         complete = 1'b0;
@@ -228,7 +247,7 @@ module goshawk_cmd_exec (
                     OP_READ_STAGE: begin
                         complete = 1'b1;
                         if (address <= 8'd7) begin
-                            complete_data = staging_q[{address[2:0], 5'd0} +: 32];
+                            complete_data = staging_segment;
                         end else begin
                             complete_code = CODE_ERROR;
                         end
@@ -537,7 +556,7 @@ module goshawk_cmd_exec (
         end else if (stage_load) begin
             staging_q <= cmd_mem_rdata;
         end else if (stage_write) begin
-            staging_q[{address[2:0], 5'd0} +: 32] <= data;
+            staging_q <= staging_next;
         end
     end
 

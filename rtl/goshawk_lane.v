@@ -3,10 +3,9 @@
 // POL values by the mode's taps, sums the products exactly, rounds half up and
 // saturates to the 16-bit command.
 module goshawk_lane (
-    input  wire         clk,
+    input  wire         lane_clk,
     input  wire         rst,
-    input  wire         scan_en,
-    input  wire [6:1]   stage_valid,
+    input  wire         output_load,
     input  wire [15:0]  residual,
     input  wire [127:0] history,
     input  wire [89:0]  taps,
@@ -14,17 +13,6 @@ module goshawk_lane (
     output wire [79:0]  history_pol,
     output wire [15:0]  command
 );
-
-    // Lane clock gate
-    wire lane_enable = rst | (|stage_valid);
-    wire lane_clk;
-
-    goshawk_clock_gate u_lane_gate (
-        .clk       (clk),
-        .enable    (lane_enable),
-        .scan_en   (scan_en),
-        .gated_clk (lane_clk)
-    );
 
     // E2 read register
     // Bits 95:80 hold pol[n-6], which only the statistics unit reads.
@@ -136,7 +124,7 @@ module goshawk_lane (
     always @(posedge lane_clk) begin
         if (rst) begin
             out_q <= 16'd0;
-        end else if (stage_valid[6]) begin
+        end else if (output_load) begin
             out_q <= round_q;
         end
     end

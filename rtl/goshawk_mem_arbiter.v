@@ -3,6 +3,10 @@
 // stage and the history path already decide them. Every other requester is granted
 // in the same cycle only when no lane read, no write-back and no higher requester
 // uses the macro, and it waits with its request held otherwise.
+// The four history macros share one registered write-data word and, within each
+// column, one read bus, so two history writes in a cycle must carry the same word
+// and two reads in a cycle must sit in different columns or form the statistics
+// read of both banks of one half.
 module goshawk_mem_arbiter (
     input  wire         clk,
     input  wire         rst,
@@ -17,7 +21,6 @@ module goshawk_mem_arbiter (
     input  wire         writeback_req,
     input  wire         writeback_bank,
     input  wire [6:0]   writeback_pair,
-    input  wire [255:0] writeback_data,
 
     // init sweep
     input  wire         init_write,
@@ -62,11 +65,14 @@ module goshawk_mem_arbiter (
     output wire [3:0]   hist_ce,
     output wire [3:0]   hist_we,
     output wire [23:0]  hist_addr,
-    output wire [1023:0] hist_wdata,
+    output wire         ring_write_req,
+    input  wire         hist_wdata_ring,
     input  wire [255:0] hist_rdata_a0,
     input  wire [255:0] hist_rdata_a1,
     input  wire [255:0] hist_rdata_b0,
     input  wire [255:0] hist_rdata_b1,
+    output wire [255:0] column_rdata_0,
+    output wire [255:0] column_rdata_1,
     output wire         taps_ce,
     output wire         taps_we,
     output wire [7:0]   taps_addr,
@@ -92,12 +98,21 @@ module goshawk_mem_arbiter (
     localparam [2:0] TARGET_ACC_HI = 3'd6;
 
     // History macros, index {bank, half}: a0, a1, b0, b1
+    // A column holds both banks of one half: a0 and b0, or a1 and b1.
+    wire [1:0] lane_column_hit = {beat_valid & beat_pair[6], beat_valid & ~beat_pair[6]};
+    wire [1:0] stats_column_take = {stats_hist_grant & stats_hist_pair[6], stats_hist_grant & ~stats_hist_pair[6]};
     wire [3:0] lane_hist_hit;
     wire [3:0] writeback_hit;
     wire [3:0] stats_hit;
     wire [3:0] stats_take;
     wire [3:0] cmd_hist_take;
+    wire [3:0] cmd_hist_free;
     wire [3:0] hist_busy;
+
+    // Ring writes
+    // A ring write waits until the write-data word holds the staging word, which
+    // excludes every cycle of a write-back or of the init sweep.
+    assign ring_write_req = cmd_mem_req & cmd_mem_we & ~cmd_mem_target[2];
 
     genvar m;
     generate
@@ -110,8 +125,11 @@ module goshawk_mem_arbiter (
             assign hist_busy[m] = lane_hist_hit[m] | writeback_hit[m];
             assign stats_hit[m] = stats_hist_req & (stats_hist_pair[6] == half);
             assign stats_take[m] = stats_hist_grant & (stats_hist_pair[6] == half);
+            // A ring read also yields to a lane read of the other bank, which holds
+            // the column's read bus.
+            assign cmd_hist_free[m] = cmd_mem_we ? hist_wdata_ring : ~lane_column_hit[m % 2];
             assign cmd_hist_take[m] = cmd_mem_req & (cmd_mem_target == {1'b0, bank, half})
-                                    & ~hist_busy[m] & ~init_write & ~stats_hit[m];
+                                    & ~hist_busy[m] & ~init_write & ~stats_hit[m] & cmd_hist_free[m];
 
             assign hist_ce[m] = hist_busy[m] | init_write | stats_take[m] | cmd_hist_take[m];
             assign hist_we[m] = writeback_hit[m] | init_write | (cmd_hist_take[m] & cmd_mem_we);
@@ -120,8 +138,6 @@ module goshawk_mem_arbiter (
                                        | ({6{init_write}} & init_addr[5:0])
                                        | ({6{stats_take[m]}} & stats_hist_pair[5:0])
                                        | ({6{cmd_hist_take[m]}} & cmd_mem_addr[5:0]);
-            assign hist_wdata[256*m +: 256] = ({256{writeback_hit[m]}} & writeback_data)
-                                            | ({256{cmd_hist_take[m]}} & cmd_mem_wdata);
         end
     endgenerate
 
@@ -182,47 +198,60 @@ module goshawk_mem_arbiter (
 
     // Read data routing
     // The selects are sampled every cycle, so the value taken at a granted edge
-    // steers the data of that read in the next cycle.
-    reg [1:0] stats_select_q;
+    // steers the data of that read in the next cycle. A column's bank select
+    // follows the one read that the arbitration allows on it.
+    reg [1:0] column_bank_q;
+    reg       stats_half_q;
     reg [2:0] cmd_select_q;
+
+    wire [1:0] column_bank;
+
+    assign column_bank[0] = lane_column_hit[0] ? beat_bank
+                          : stats_column_take[0] ? stats_hist_newer_bank
+                          : cmd_mem_target[1];
+    assign column_bank[1] = lane_column_hit[1] ? beat_bank
+                          : stats_column_take[1] ? stats_hist_newer_bank
+                          : cmd_mem_target[1];
 
     always @(posedge clk) begin
         if (rst) begin
-            stats_select_q <= 2'd0;
+            column_bank_q <= 2'd0;
+            stats_half_q <= 1'b0;
             cmd_select_q <= 3'd0;
         end else begin
-            stats_select_q <= {stats_hist_newer_bank, stats_hist_pair[6]};
+            column_bank_q <= column_bank;
+            stats_half_q <= stats_hist_pair[6];
             cmd_select_q <= cmd_mem_target;
         end
     end
 
-    always @(*) begin
-        case (stats_select_q)
-            2'b00: begin
-                stats_hist_newer_rdata = hist_rdata_a0;
-                stats_hist_older_rdata = hist_rdata_b0;
-            end
-            2'b01: begin
-                stats_hist_newer_rdata = hist_rdata_a1;
-                stats_hist_older_rdata = hist_rdata_b1;
-            end
-            2'b10: begin
-                stats_hist_newer_rdata = hist_rdata_b0;
-                stats_hist_older_rdata = hist_rdata_a0;
-            end
-            default: begin
-                stats_hist_newer_rdata = hist_rdata_b1;
-                stats_hist_older_rdata = hist_rdata_a1;
-            end
-        endcase
-    end
+    // Column read buses
+    assign column_rdata_0 = column_bank_q[0] ? hist_rdata_b0 : hist_rdata_a0;
+    assign column_rdata_1 = column_bank_q[1] ? hist_rdata_b1 : hist_rdata_a1;
+
+    // Statistics read
+    // The older word is the other bank of the column; only its pol[n-6] fields
+    // have a load.
+    wire [255:0] column_older_0 = column_bank_q[0] ? hist_rdata_a0 : hist_rdata_b0;
+    wire [255:0] column_older_1 = column_bank_q[1] ? hist_rdata_a1 : hist_rdata_b1;
 
     always @(*) begin
+        if (stats_half_q) begin
+            stats_hist_newer_rdata = column_rdata_1;
+            stats_hist_older_rdata = column_older_1;
+        end else begin
+            stats_hist_newer_rdata = column_rdata_0;
+            stats_hist_older_rdata = column_older_0;
+        end
+    end
+
+    // Ring read
+    always @(*) begin
         case (cmd_select_q)
-            3'd0: cmd_mem_rdata = hist_rdata_a0;
-            3'd1: cmd_mem_rdata = hist_rdata_a1;
-            3'd2: cmd_mem_rdata = hist_rdata_b0;
-            3'd3: cmd_mem_rdata = hist_rdata_b1;
+            3'd0: cmd_mem_rdata = column_rdata_0;
+            3'd1: cmd_mem_rdata = column_rdata_1;
+            3'd2: cmd_mem_rdata = column_rdata_0;
+            3'd3: cmd_mem_rdata = column_rdata_1;
             3'd4: cmd_mem_rdata = taps_rdata;
             3'd5: cmd_mem_rdata = acc_lo_rdata;
             default: cmd_mem_rdata = {128'd0, acc_hi_rdata};

@@ -57,7 +57,7 @@ module goshawk_mfb (
     wire [3:0]    hist_ce;
     wire [3:0]    hist_we;
     wire [23:0]   hist_addr;
-    wire [1023:0] hist_wdata;
+    wire [255:0]  hist_wdata;
     wire [255:0]  hist_rdata_a0;
     wire [255:0]  hist_rdata_a1;
     wire [255:0]  hist_rdata_b0;
@@ -79,12 +79,14 @@ module goshawk_mfb (
     wire [127:0]  acc_hi_rdata;
 
     // History macros
+    // All four take one write-data word; the arbitration never writes two different
+    // words in one cycle.
     goshawk_sram_64x256 u_hist_a0 (
         .clk   (clk),
         .ce    (hist_ce[0]),
         .we    (hist_we[0]),
         .addr  (hist_addr[5:0]),
-        .wdata (hist_wdata[255:0]),
+        .wdata (hist_wdata),
         .rdata (hist_rdata_a0)
     );
 
@@ -93,7 +95,7 @@ module goshawk_mfb (
         .ce    (hist_ce[1]),
         .we    (hist_we[1]),
         .addr  (hist_addr[11:6]),
-        .wdata (hist_wdata[511:256]),
+        .wdata (hist_wdata),
         .rdata (hist_rdata_a1)
     );
 
@@ -102,7 +104,7 @@ module goshawk_mfb (
         .ce    (hist_ce[2]),
         .we    (hist_we[2]),
         .addr  (hist_addr[17:12]),
-        .wdata (hist_wdata[767:512]),
+        .wdata (hist_wdata),
         .rdata (hist_rdata_b0)
     );
 
@@ -111,7 +113,7 @@ module goshawk_mfb (
         .ce    (hist_ce[3]),
         .we    (hist_we[3]),
         .addr  (hist_addr[23:18]),
-        .wdata (hist_wdata[1023:768]),
+        .wdata (hist_wdata),
         .rdata (hist_rdata_b1)
     );
 
@@ -169,6 +171,15 @@ module goshawk_mfb (
         .input_dropped    (input_dropped)
     );
 
+    // Ring memory port
+    wire         cmd_mem_req;
+    wire [2:0]   cmd_mem_target;
+    wire         cmd_mem_we;
+    wire [7:0]   cmd_mem_addr;
+    wire [255:0] cmd_mem_wdata;
+    wire         cmd_mem_grant;
+    wire [255:0] cmd_mem_rdata;
+
     // History path
     wire [255:0] read_history;
     wire [6:1]   stage_valid;
@@ -181,7 +192,10 @@ module goshawk_mfb (
     wire         writeback_req;
     wire         writeback_bank;
     wire [6:0]   writeback_pair;
-    wire [255:0] writeback_data;
+    wire         hist_wdata_ring;
+    wire         ring_write_req;
+    wire [255:0] column_rdata_0;
+    wire [255:0] column_rdata_1;
     wire         frame_error_writeback;
     wire         pass_trigger;
     wire         pass_newer_bank;
@@ -193,10 +207,11 @@ module goshawk_mfb (
         .beat_valid            (beat_valid),
         .beat_pair             (beat_pair),
         .beat_bank             (beat_bank),
-        .hist_rdata_a0         (hist_rdata_a0),
-        .hist_rdata_a1         (hist_rdata_a1),
-        .hist_rdata_b0         (hist_rdata_b0),
-        .hist_rdata_b1         (hist_rdata_b1),
+        .init_busy             (init_busy),
+        .ring_write_req        (ring_write_req),
+        .ring_wdata            (cmd_mem_wdata),
+        .column_rdata_0        (column_rdata_0),
+        .column_rdata_1        (column_rdata_1),
         .read_history          (read_history),
         .stage_valid           (stage_valid),
         .cmd_valid             (cmd_valid),
@@ -209,18 +224,32 @@ module goshawk_mfb (
         .writeback_req         (writeback_req),
         .writeback_bank        (writeback_bank),
         .writeback_pair        (writeback_pair),
-        .writeback_data        (writeback_data),
+        .hist_wdata            (hist_wdata),
+        .hist_wdata_ring       (hist_wdata_ring),
         .frame_error_writeback (frame_error_writeback),
         .pass_trigger          (pass_trigger),
         .pass_newer_bank       (pass_newer_bank)
     );
 
     // Filter lanes
+    // Lane pipeline clock gate
+    // Both lanes share one gate, so that the two halves of cmd_data come from
+    // registers on one clock; a simulator can misorder a port vector that is
+    // driven from two gated clocks once the design is flattened.
+    wire lane_enable = rst | (|stage_valid);
+    wire lane_clk;
+
+    goshawk_clock_gate u_lane_gate (
+        .clk       (clk),
+        .enable    (lane_enable),
+        .scan_en   (scan_en),
+        .gated_clk (lane_clk)
+    );
+
     goshawk_lane u_lane0 (
-        .clk          (clk),
+        .lane_clk     (lane_clk),
         .rst          (rst),
-        .scan_en      (scan_en),
-        .stage_valid  (stage_valid),
+        .output_load  (stage_valid[6]),
         .residual     (residual_e1[15:0]),
         .history      (read_history[127:0]),
         .taps         (taps_rdata[89:0]),
@@ -230,10 +259,9 @@ module goshawk_mfb (
     );
 
     goshawk_lane u_lane1 (
-        .clk          (clk),
+        .lane_clk     (lane_clk),
         .rst          (rst),
-        .scan_en      (scan_en),
-        .stage_valid  (stage_valid),
+        .output_load  (stage_valid[6]),
         .residual     (residual_e1[31:16]),
         .history      (read_history[255:128]),
         .taps         (taps_rdata[179:90]),
@@ -396,14 +424,6 @@ module goshawk_mfb (
     );
 
     // Command executor
-    wire         cmd_mem_req;
-    wire [2:0]   cmd_mem_target;
-    wire         cmd_mem_we;
-    wire [7:0]   cmd_mem_addr;
-    wire [255:0] cmd_mem_wdata;
-    wire         cmd_mem_grant;
-    wire [255:0] cmd_mem_rdata;
-
     goshawk_cmd_exec u_cmd (
         .clk                   (clk),
         .rst                   (rst),
@@ -450,7 +470,6 @@ module goshawk_mfb (
         .writeback_req          (writeback_req),
         .writeback_bank         (writeback_bank),
         .writeback_pair         (writeback_pair),
-        .writeback_data         (writeback_data),
         .init_write             (init_write),
         .init_addr              (init_addr),
         .stats_hist_req         (stats_hist_req),
@@ -485,11 +504,14 @@ module goshawk_mfb (
         .hist_ce                (hist_ce),
         .hist_we                (hist_we),
         .hist_addr              (hist_addr),
-        .hist_wdata             (hist_wdata),
+        .ring_write_req         (ring_write_req),
+        .hist_wdata_ring        (hist_wdata_ring),
         .hist_rdata_a0          (hist_rdata_a0),
         .hist_rdata_a1          (hist_rdata_a1),
         .hist_rdata_b0          (hist_rdata_b0),
         .hist_rdata_b1          (hist_rdata_b1),
+        .column_rdata_0         (column_rdata_0),
+        .column_rdata_1         (column_rdata_1),
         .taps_ce                (taps_ce),
         .taps_we                (taps_we),
         .taps_addr              (taps_addr),
