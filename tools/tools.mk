@@ -58,3 +58,17 @@ endef
 define equivalence_run
 	cd $(1) && $(EQUIVALENCE_EXE) --config job.yaml
 endef
+
+# Own sign-off checks (scripts/scripts.mk): the simulator and the layout
+# scripts' interpreter, at the checks' own thread count
+CHECK_THREADS ?= 4
+CHECK_SCRIPT = $(LAYOUT_EXE) -exit -no_splash -threads $(CHECK_THREADS)
+SIMULATOR_EXE := poppy
+
+# Four-state run that compiles and starts at once and exits non-zero on
+# $error. Words: top module, then sources and plusargs
+simulation = $(SIMULATOR_EXE) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1 --top $(1) $(2)
+
+# Gate level: the cell models' specify blocks are left out, as their path
+# delays are all zero and their timing checks belong to the timer
+gate_simulation = $(call simulation,$(1),-nospecify $(2))
