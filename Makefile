@@ -14,6 +14,7 @@ all: test
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/scripts.mk
 
 # Reference model and vectors
 model-test:
@@ -27,7 +28,7 @@ vectors-check:
 
 # Sign-off groups that need only the sources
 signoff-ci:
-	signoff run signoff/goshawk_mfb.toml --only lock,design,bench
+	signoff run signoff/goshawk_mfb.toml --only lock,design,bench,coverage,mutants
 
 test: model-test vectors-check signoff-ci ci-flow equivalence early floorplan-check
 
