@@ -271,6 +271,9 @@ pass. The implemented value is ``S = 4``, which keeps the pass at its
 two-cycle floor. The cell count of trial synthesis is recorded in runs/.
 
 The pass starts within 16 cycles of the write-back of pair 127. A frame start
+accepted before that write-back, that is after at most 7 idle cycles following
+the frame's last beat, stops the pass before it starts: no mode is updated,
+``stats_overrun`` is set and the pass does not count. A frame start
 accepted while a pass runs stops it: the pass finishes the pair whose history
 it has read, sets ``stats_overrun`` and does not count. The modes that it did
 not reach miss that frame, which the solver tolerates because its result does

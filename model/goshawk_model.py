@@ -72,6 +72,11 @@ RESET_LOADING = 0x0100
 PASS_DONE_CYCLES = 600
 PASS_OVERRUN_CYCLES = 100
 
+# A frame start after at most 7 idle cycles is accepted before the write-back
+# of pair 127 (E9 of the last beat), so the pass stops before it starts and
+# no mode is updated.
+PASS_UNSTARTED_CYCLES = 7
+
 # After the core reset pin rises, the reset ends within 3 cycles and the
 # sweep within 256 + 8 more. Beats in between these two bounds may or may
 # not be accepted.
@@ -317,7 +322,8 @@ class GoshawkModel:
                 raise ScenarioError("frame start %d idle cycles after a frame's last beat" % gap)
             self.pass_due = None
             self.flags |= 1 << STATS_OVERRUN
-            self.uncertain.add("accumulators")
+            if gap > PASS_UNSTARTED_CYCLES:
+                self.uncertain.add("accumulators")
 
         if self.swap_armed:
             if self.solver_running or self.background is not None:

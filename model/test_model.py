@@ -266,6 +266,27 @@ class StatisticsTest(unittest.TestCase):
         status = self.ring(READ_REG, address=STATUS)[1]
         self.assertEqual(status >> 2 & 1, 1)
 
+    # Seen to fail with 8 idle cycles before the second frame.
+    def test_frame_start_before_last_writeback_stops_pass_unstarted(self):
+        self.ring(WRITE_REG, address=CONTROL, data=1)
+        for gap in (0, 7):
+            full_frame(self.model, lambda pair: pair_data(-7, 3000), gap=gap)
+        full_frame(self.model, lambda pair: pair_data(11, -5), gap=600)
+
+        self.assertEqual(self.ring(READ_REG, address=BATCH_COUNT), (OK, 1))
+        status = self.ring(READ_REG, address=STATUS)[1]
+        self.assertEqual(status >> 2 & 1, 1)
+        self.assertEqual(self.lags(8), [121, -77, -77, 0, 0, 0, 0])
+        self.assertEqual(self.lags(9), [25, -15000, -15000, 0, 0, 0, 0])
+
+    # Seen to fail with 7 idle cycles before the second frame.
+    def test_frame_start_after_last_writeback_leaves_lags_open(self):
+        self.ring(WRITE_REG, address=CONTROL, data=1)
+        full_frame(self.model, lambda pair: pair_data(-7, 3000), gap=8)
+        full_frame(self.model, lambda pair: pair_data(11, -5), gap=600)
+        self.assertEqual(self.ring(READ_SRAM, ACC_LO, 8), (OK, 0))
+        self.assertEqual(self.ring(READ_STAGE, address=0), (OK, None))
+
     # Seen to fail with the solved taps expected at half the loading.
     def test_solver_run_through_the_ring(self):
         model = self.model

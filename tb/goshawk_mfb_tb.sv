@@ -1598,6 +1598,20 @@ module goshawk_mfb_tb;
 
     // A batch that completes around a RELOAD: the solver never starts while the RELOAD runs
 
+    // Streaming frames after the pass, one idle cycle each, starve a RELOAD that is still writing.
+    // A solver that started beside it would take every idle cycle, since its tap writes come first,
+    // finish first and arm its swap, and the rest of the RELOAD would then land in the old active set.
+    // The pass ends within 9 + 16 + 528 cycles of the last beat, so the stream starts just after.
+    localparam int RELOAD_STREAM_START = 560;
+
+    task automatic stream_until(ref bit done);
+        while (!done) begin
+            for (int pair = 0; pair < 128; pair++)
+                drive_model_beat(pair, 16'h0, 16'h0, 1'b0);
+            drive_idle(1);
+        end
+    endtask
+
     task automatic run_reload_solver();
         logic [63:0] unused;
         logic [63:0] word;
@@ -1605,9 +1619,10 @@ module goshawk_mfb_tb;
         int          delay;
         int          accepted;
         int          refused;
+        int          checked_pair;
+        bit          reload_done;
 
         reg_write(REG_STATUS, 32'h1 << CORE_RESET_SEEN);
-        reg_write(REG_DEFAULT_TAP0, 32'h0C000);
         reg_write(REG_DEFAULT_TAP0 + 8'd1, 32'h3F000);
         reg_write(REG_DEFAULT_TAP0 + 8'd2, 32'h00800);
         reg_write(REG_DEFAULT_TAP0 + 8'd4, 32'h3FFFF);
@@ -1616,19 +1631,34 @@ module goshawk_mfb_tb;
         accepted = 0;
         refused = 0;
 
-        for (int trial = 0; trial < 6; trial++) begin
-            delay = 380 + 40 * trial;
+        for (int trial = 0; trial < 8; trial++) begin
+            // Updates from well inside the pass to just after its end
+            delay = 400 + 20 * trial;
             reg_write(REG_FALLBACK_COUNT, 32'h0);
+
+            // New default taps each trial, so that the two sets never hold the same word
+            reg_write(REG_DEFAULT_TAP0, 32'h0C000 + 32'h00400 * 32'(trial));
 
             // Zero residuals on a zero history leave every lag at zero, so every mode falls back
             ring_acquire();
             ring_exchange(ring_word(CMD_RELOAD, 4'd0, 8'd0, 32'h0), unused);
             for (int pair = 0; pair < 128; pair++)
                 drive_model_beat(pair, 16'h0, 16'h0, 1'b0);
-            drive_idle(delay);
-            ring_update_step();
-            ring_poll(RING_POLL_LIMIT, word);
-            ring_release();
+            reload_done = 1'b0;
+            fork
+                begin
+                    drive_idle(RELOAD_STREAM_START);
+                    stream_until(reload_done);
+                end
+                begin
+                    repeat (delay)
+                        @(negedge clk);
+                    ring_update_step();
+                    ring_poll(RING_POLL_LIMIT, word);
+                    ring_release();
+                    reload_done = 1'b1;
+                end
+            join
             if (word[33:32] === RESULT_OK)
                 accepted++;
             else if (word[33:32] === RESULT_REFUSED)
@@ -1644,9 +1674,16 @@ module goshawk_mfb_tb;
             reg_expect(REG_FALLBACK_COUNT, 32'd256, "modes that fell back");
             reg_expect(REG_SOLVER_PAIR, 32'd128, "tap words written by the solver");
             reg_expect(REG_BATCH_COUNT, 32'd0, "BATCH_COUNT after the solver run");
-            check_tap_word(!model_active_set, random_below(128),
+            checked_pair = random_below(128);
+            check_tap_word(!model_active_set, checked_pair,
                            tap_word(model_taps[!model_active_set], model_taps[!model_active_set]), 8,
                            "shadow set after RELOAD and solver");
+            check_tap_word(model_active_set, 127,
+                           tap_word(model_taps[model_active_set], model_taps[model_active_set]), 8,
+                           "active set after RELOAD and solver");
+            check_tap_word(model_active_set, checked_pair,
+                           tap_word(model_taps[model_active_set], model_taps[model_active_set]), 1,
+                           "active set after RELOAD and solver");
             ring_expect(ring_word(CMD_RELOAD, 4'd0, 8'd0, 32'h0), RESULT_REFUSED, 32'h0, "RELOAD with a swap armed");
         end
         note($sformatf("RELOAD around a batch's completion: %0d executed, %0d refused", accepted, refused));

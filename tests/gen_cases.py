@@ -386,7 +386,7 @@ def case_workload():
     case.comment("Sustained frames, passes completing after the long gaps")
     process = PolProcess(2203, amplitude=9000)
     overrides = {0: 20000, 1: -24000, 250: 32767, 251: -32768, 254: 30000}
-    afters = [1, 0, 2, 0, PASS_GAP, 0, 3, 1, 0, PASS_GAP,
+    afters = [1, 0, 2, 0, PASS_GAP, 0, 7, 1, 0, PASS_GAP,
               0, 0, 2, 0, 1, PASS_GAP, 0, 1, 0, PASS_GAP]
     for number, after in enumerate(afters):
         gaps = {}
@@ -398,6 +398,13 @@ def case_workload():
     case.read_reg(STATUS, want=(OK, 0x10C))
     case.read_reg(BATCH_COUNT, want=(OK, 4))
     case.read_reg(FRAME_ERROR_COUNT, want=(OK, 0))
+
+    # Every frame start above came at most 7 idle cycles after a last beat, so
+    # the stopped passes never started and the lags hold the four completed ones.
+    case.comment("Lags of the four completed passes")
+    for mode in (0, 137, 251):
+        case.read_word(ACC_LO, mode)
+        case.read_word(ACC_HI, mode, segments=range(3))
     case.end()
     return case
 
@@ -649,6 +656,24 @@ def case_solver_limits():
         255: (ma_lags(generator, 98765), None),
     }
 
+    # Lags found by a search over pole and moving-average models: in each, one
+    # exact product of the recursion lies within 2^18 of a rounding point of
+    # rha(x, 27), so a product that is wrong in its low bits moves a tap.
+    near_rounding = [
+        [14313456989374, 13907910693595, 13019973824177, 11874781582648,
+         10623181527416, 9363222961940, 8155849963405],
+        [6809670204890, 6628981363058, 6229309090770, 5709471522346,
+         5136672549578, 4555373924026, 3993845186388],
+        [17331064849148, 15053234914305, 13074781229982, 11356356635971,
+         9863785387676, 8567383474552, 7441368269400],
+        [9220172967323, -6261595837952, 2685825278191, -1167225208978,
+         579831088334, 485781955862, -1530157728863],
+        [3060545736418, 2624450175429, 2250493642801, 1929821980888,
+         1654842656335, 1419044991894, 1216846013312],
+    ]
+    for index, lags in enumerate(near_rounding):
+        modes[12 + index] = (lags, None)
+
     case.comment("Accumulators preloaded with chosen lags")
     for mode, (lags, reason) in modes.items():
         result = outcome(lags, loading)
@@ -675,7 +700,7 @@ def case_solver_limits():
     case.read_reg(FALLBACK_COUNT, want=(OK, 256 - solved))
     case.read_reg(SOLVER_PAIR, want=(OK, 128))
     case.read_reg(BATCH_COUNT, want=(OK, 0))
-    for pair in (0, 2, 4, 127):
+    for pair in (0, 2, 4, 6, 7, 8, 127):
         case.read_word(TAPS, 128 + pair, segments=range(6))
     case.read_word(ACC_LO, 8)
 
