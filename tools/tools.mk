@@ -8,6 +8,13 @@ SYNTHESIZE = $(SYNTHESIS_EXE) tools/synth.tcl
 LAYOUT_EXE := /usr/local/bin/laypnr
 LAYOUT_SCRIPT = $(LAYOUT_EXE) -exit -no_splash -threads $(FLOW_THREADS)
 
+# laypnr's own options that the flow passes on. Its tree builder spends skew
+# on setup unless -max_skew bounds it; the tree is kept balanced.
+LAYOUT_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 20
+# In the ECO, repair touches the failing paths alone: without -few_cells it
+# sizes every cell again for area, and the whole die is routed anew.
+LAYOUT_ECO_REPAIR_ARGS := -few_cells
+
 # Equivalence of the RTL and a layout netlist
 # The check refuses inputs in its own folder or behind a link, so it runs in
 # the real folder with its inputs one level below. Macros are compared at
@@ -72,3 +79,8 @@ simulation = $(SIMULATOR_EXE) sim --threads $(CHECK_THREADS) --build-threads $(C
 # Gate level: the cell models' specify blocks are left out, as their path
 # delays are all zero and their timing checks belong to the timer
 gate_simulation = $(call simulation,$(1),-nospecify $(2))
+
+# Hand-off views (flow/views.mk): the layout scripts at the views' own
+# thread count
+VIEWS_THREADS ?= 4
+VIEWS_SCRIPT = $(LAYOUT_EXE) -exit -no_splash -threads $(VIEWS_THREADS)
