@@ -47,12 +47,13 @@ Macros
 ------
 
 The four history macros form a 2x2 block in the north-west corner, bank A
-above bank B. Each pair faces the pin channel that runs down the middle of
-the block: the west column is mirrored (MY) so that its pins face east, the
-east column is unturned (R0) with its pins facing west. Both keep their read
-pins at the lower end, where the channel opens into the south band. The tap
-macro and the two accumulator macros stand east of the block, flush with the
-north edge, each unturned with its pins facing west into its own channel.
+above bank B, 0.48 um apart. Each pair faces the pin channel that runs down
+the middle of the block: the west column is mirrored (MY) so that its pins
+face east, the east column is unturned (R0) with its pins facing west. Both
+keep their read pins at the lower end, where the channel opens into the south
+band. The tap macro and the two accumulator macros stand east of the block,
+flush with the north edge, each unturned with its pins facing west into its
+own channel.
 
 .. list-table::
    :header-rows: 1
@@ -75,13 +76,13 @@ north edge, each unturned with its pins facing west into its own channel.
    * - ``u_hist_b0``
      - fakeram7_64x256
      - MY
-     - 2.160, 58.128
-     - 35.410, 104.928
+     - 2.160, 57.648
+     - 35.410, 104.448
    * - ``u_hist_b1``
      - fakeram7_64x256
      - R0
-     - 65.394, 58.128
-     - 98.644, 104.928
+     - 65.394, 57.648
+     - 98.644, 104.448
    * - ``u_taps``
      - fakeram7_256x256
      - R0
@@ -101,6 +102,12 @@ north edge, each unturned with its pins facing west into its own channel.
 Macro origins are snapped to the site grid in x and to the 48 nm M4 pitch in
 y, so that the macros' M4 pins sit on routing tracks. That leaves the north
 edges 12 nm below the core edge.
+
+The gap between the banks is ten M4 tracks. The lowest pin of a 64x256 macro
+lies 48 nm above its lower edge; with the banks abutted, the wires of that
+pin on ``u_hist_a0`` and ``u_hist_a1`` had no clean way out past bank B's
+obstruction, and they were the only markers left after detailed routing
+(L1). The band gives up the 0.48 um and keeps its rows.
 
 Pin channels and keep-outs
 --------------------------
@@ -132,19 +139,27 @@ macros, which block only M1 to M4, take what does not fit.
 
 The history channel is narrower than the rule gives (42 um), because the core
 width leaves only 14.4 um east of ``u_acc_hi``. It is the placement's
-congestion hot spot (see `Placement results`_).
+congestion hot spot (see `Layout results`_).
 
 Rows are cut 2 um around every macro, and no cell is placed there. A soft
 placement blockage covers each channel from the top of its macros down to
 their lower edge, so that the global placer leaves the channels to the
-router, while repair can still put buffers next to the macro pins. Hold
-repair needs that room at the SRAM inputs.
+router, while repair can still put buffers next to the macro pins.
+
+Below the channels the read data turn east into the band. Two soft
+blockages hold the rows there to 40% density: one 16 um deep under the
+history mouth, 5 um wider than the channel on either side, and one from
+30 um east of the history channel to the tap macro's west edge, over the
+whole height of the band, around the tap read columns. The placer's own
+target is 60%. Without them, global routing overflowed there by 878 tracks
+(L2); with them, by 347 (L4). The final DEF leaves all placement blockages
+out, since DEF has no form for one that is both soft and partial.
 
 South band and lanes
 --------------------
 
 The band runs below the history block, from the core's south edge at 2.16 um
-to 56.14 um (the history block's lower edge less the 2 um keep-out). Its 199
+to 55.648 um (the history block's lower edge less the 2 um keep-out). Its 198
 rows are split between the lanes: lane 0 takes rows 0 to 98 (2.16 to
 28.89 um) and lane 1 rows 99 to 197 (28.89 to 55.62 um). East of the history
 block the band grows by 9.6 um under the tap and accumulator macros, which
@@ -207,9 +222,16 @@ row ``floor((i + 0.5) x 99 / 16)`` of its lane, level with ``cmd_data[i]``
 The registers are fixed, but not dont_touch: that would keep the scan
 stitching, the clock tree and hold repair off their pins. The slot of every
 register goes to ``slices.tsv`` in the flow's results. The placement check
-(``make check-slices``, run after placement and after the clock tree) holds
-every register to its slot within 2 um and to a fixed status, so that no
-repair or tree step can have moved it.
+(``make check-slices``, run after placement, after the clock tree, after
+detailed routing and on the final database) holds every register to its
+slot within 2 um and to a fixed status, so that no repair, tree or routing
+step can have moved it.
+
+A soft blockage covers each lane's block of operand columns. The read data
+of both lanes end there, and with the gaps between the columns filled by the
+placer, global routing ran short of horizontal tracks across the block (L6,
+20 of its 27 tracks of overflow). The blockage leaves the gaps to repair
+buffers (L19).
 
 Pins
 ----
@@ -387,51 +409,71 @@ a buffer, and the last flop of a chain takes over the tie that held its
 the flow's results. ``scan_en`` reaches every scan flop and clock gate
 through a buffer tree that placement builds.
 
-Placement results
------------------
+Layout results
+--------------
 
-These figures are from the placement of the full RTL as it stood at the
-last run, with placement parasitics, the slow corner for setup and both
-corners for hold. The RTL was still changing, and so are they.
+These figures are from the final layout (L22), on the RTL with the shared
+history write bus and the shared lane clock gate. Timing is the slow corner
+for setup and both corners for hold; the runs are in runs/.
+
+.. figure:: layout.png
+   :width: 100%
+
+   The final layout (L22): SRAMs grey, sliced registers orange, other flops
+   dark blue, logic light blue, pins red. Generated from the final DEF by
+   ``make layout-picture``.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - after detailed placement
-     - after the clock tree and repair
-   * - cells (no taps, no fill)
-     - 38,779
-     - 44,967
-   * - SLVT share of cells
-     - 10.2%
-     - 17.2%
-   * - setup WNS / TNS at SS
-     - -81.9 ps / -5,659 ps
-     - +24.4 ps / 0
+     - after the tree and repair (placement estimates)
+     - routed, after the ECO (flow's extraction)
+     - sign-off (its extraction, SS, TT, FF, both modes)
+   * - setup WNS / TNS
+     - +23.2 ps / 0
+     - +26.4 ps / 0
+     - +37.0 ps / 0
    * - hold WNS
-     - +4.0 ps, ideal clocks
-     - +18.6 ps
+     - +20.0 ps
+     - +12.6 ps
+     - +17.4 ps
+   * - global-routing overflow
+     - 6 tracks on 6 gcell edges, each with free tracks
+     -
+     -
+   * - detailed-routing markers
+     -
+     - 0
+     - router check, DRC and LVS pass
+   * - cells (no taps, no fill)
+     -
+     - 43,836, 15.9% of them SLVT
+     -
    * - sliced registers within 2 um of their slots
      - 1,192 of 1,192
      - 1,192 of 1,192
+     -
 
-Before repair, the worst paths run through the lanes' 16 x 18 products
-(``operand_pol_q`` and ``operand_taps_q`` to ``product_q``, -81.9 ps), the
-statistics products (-43.0 ps) and the solver's multiplier (-24.1 ps). Repair
-after the clock tree closes them by sizing and by moving cells to SLVT. The
-SRAM read paths keep 458 ps (history) and 567 ps (taps), and the address path
-from the input register to the far history macro 104 ps (7 ps before
-repair). Hold repair puts in 6,119 buffers, 4,335 of them on the shift paths
-from one scan flop to the next.
+Synthesis gives 35,183 cells with 6,243 registers (in L2, whose netlist the
+later runs keep). Repair after the tree sizes 14,600 cells (10,106 of them to
+SLVT) and puts in 5,609 hold buffers, almost all of them on the shift paths
+from one scan flop to the next; the SRAM inputs, whose clocks run early
+(clocking chapter, SRAM clocks), needed 2 of them in L3. Global routing adds
+152 more on its own wires. The ECO on the routed block finds nothing to
+repair.
 
-Global routing of the repaired design overflows the router's derated
-capacity by 909 tracks on 868 gcell edges, with 28.3% of the tracks used and
-no edge short of real tracks. The tightest spot is the mouth of the history
-channel at the lower west corner of ``u_hist_b1``, at 113% of what detailed
-routing can fill, and 1.6% of the die is above 100%. About 2,100 history read
-and write wires leave through that mouth. The figure moves with the netlist:
-an earlier synthesis of the RTL gave 413 tracks on 400 edges. On an older RTL
-still, a 24 um channel with a register on every row of the slice
-columns overflowed by 1,113 tracks on 1,056 edges, and the 30 um channel with
-the spread columns by 916 tracks on 856 edges.
+On the routed block the worst setup paths are in the statistics unit (+26.3
+ps), the solver (+30.0 ps) and the lanes' products (+37.4 ps,
+``operand_pol_q`` to ``product_q``). The SRAM read paths keep 474.0 ps
+(history) and 621.1 ps (taps), and the address path from the input register to
+the far history macro 105.4 ps, after the 40 ps that the SRAM clocks' advance
+takes from it.
+
+Global routing leaves 6 tracks over its derated capacity on 6 gcell edges
+(L22). Its congestion report puts 4 of them on the second tap read column
+(x = 104.3 um, y = 38 to 50 um), one at x = 93.5 um and one at x = 142.5 um.
+Each edge has free tracks, and detailed routing closes with no marker. The
+channel mouths' blockages, 12% of M4 and M6 left to detailed routing in place
+of the platform's 25%, and the blockage over the operand columns took it
+there from 878 tracks; the record is in runs/.

@@ -36,13 +36,19 @@ export POST_PDN_TCL = $(FLOW_SETTINGS)/slices.tcl
 # Routing layers: signals on M2 to M7, M8 and M9 for the grid alone
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock trunks from M5 up, as the tree's wire estimate has it
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/pre_global_route.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
 
 # Clock tree and timing repair
+# The tree is balanced, with its skew bounded (the builder's options come
+# with the tools' commands), and the SRAM clocks are set ahead of it by hand
+# after it.
+export PRE_CTS_TCL = $(FLOW_SETTINGS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SETTINGS)/post_cts.tcl
 # Hold is repaired to 20 ps, which leaves room for routing and for the top
@@ -51,4 +57,4 @@ export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Final report
-export PRE_FINAL_REPORT_TCL = $(FLOW_SETTINGS)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SETTINGS)/pre_final.tcl

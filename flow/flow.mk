@@ -1,4 +1,4 @@
-# Layout flow: synthesis, floorplan and placement, with the CI checks
+# Layout flow: synthesis to GDS, the CI checks and sign-off
 
 FLOW_THREADS ?= 8
 FLOW_BUILD := build/flow
@@ -18,14 +18,17 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG
 STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
     OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) \
-    DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+    DONT_USE_CELLS="$(LAYOUT_DONT_USE)" CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.mk flow/plan.tcl flow/pins.tcl flow/scan_swap.tcl \
     flow/macros.tcl flow/pdn.tcl flow/slices.tcl constraints/flow.sdc constraints/interface.sdc
 PLACE_SCRIPTS := flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl
+ROUTE_SCRIPTS := flow/pre_global_route.tcl
 
-.PHONY: synth outline floorplan place cts ci-flow equivalence early floorplan-check check-slices ci-checks floorplan-picture global-route timing-report
+.PHONY: synth outline floorplan place cts ci-flow equivalence early floorplan-check check-slices ci-checks floorplan-picture \
+    global-route route eco final clock-report timing-report layout-picture signoff signoff-timing
 
 # Synthesis
 $(NETLIST): $(RTL_FILES) tools/synth.tcl constraints/flow.sdc constraints/interface.sdc $(wildcard design.json)
@@ -64,22 +67,70 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 place: $(FLOW_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-slices CHECK_DB=$<
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/post_cts.tcl
+# A stage whose check fails is set aside as .failed, so that make builds it
+# again
+STAGE_CHECK = || { mv $@ $@.failed; exit 1; }
+
+# Clock tree: SRAM clock pins off the tree, the tree, the SRAMs hung on it
+# ahead of the registers, then timing repair
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SCRIPTS)
 	$(STOCK_FLOW) clean_cts clean_route
 	$(STOCK_FLOW) cts
+	$(MAKE) --no-print-directory check-slices CHECK_DB=$@ $(STAGE_CHECK)
+	$(MAKE) --no-print-directory clock-report CHECK_DB=$@ $(STAGE_CHECK)
 
 cts: $(FLOW_RESULTS)/4_cts.odb
-	$(MAKE) --no-print-directory check-slices CHECK_DB=$<
 
-# Global routing, for the congestion map
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+# Global routing, with the congestion map
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 	$(STOCK_FLOW) clean_route
 	$(STOCK_FLOW) $(FLOW_RESULTS)/5_1_grt.odb
 
 global-route: $(FLOW_RESULTS)/5_1_grt.odb
 
+# Detailed routing with antenna repair. The router's database is kept as
+# 5_2_drt.odb; the ECO writes 5_2_route.odb, which fill takes.
+$(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $(FLOW_RESULTS)/5_2_route.odb
+	$(STOCK_FLOW) do-5_2_route
+	mv $(FLOW_RESULTS)/5_2_route.odb $@
+	$(MAKE) --no-print-directory check-slices CHECK_DB=$@ $(STAGE_CHECK)
+
+route: $(FLOW_RESULTS)/5_2_drt.odb
+
+# ECO on the routed database: the last setup, hold and slew misses
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_drt.odb flow/eco.tcl flow/libraries.tcl constraints/flow.sdc
+	mkdir -p $(FLOW_BUILD)/reports
+	DATABASE=$< ECO_DATABASE=$@ SDC=$(abspath constraints/flow.sdc) ECO_REPAIR_ARGS="$(LAYOUT_ECO_REPAIR_ARGS)" \
+	    $(LAYOUT_SCRIPT) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/reports/eco.log; test $${PIPESTATUS[0]} -eq 0
+
+eco: $(FLOW_RESULTS)/5_2_route.odb
+
+# Fill, the final database, DEF and GDS. The GDS is the stock merge, with the
+# SRAMs as their LEF abstracts (the kit has no layout of them).
+FINAL_DIR := $(FLOW_BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/goshawk_mfb.def
+FINAL_GDS := $(FINAL_DIR)/goshawk_mfb.gds
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_2_route.odb
+	rm -f $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/6_*
+	$(STOCK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(STOCK_FLOW) do-gds
+
+$(FINAL_GDS): $(FLOW_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory check-slices CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(STAGE_CHECK)
+	$(MAKE) --no-print-directory clock-report CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(STAGE_CHECK)
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+
+$(FINAL_DEF): $(FINAL_GDS)
+
+final: $(FINAL_GDS)
+
 # Checks on a database: the newest that the flow wrote, unless given
-CHECK_DB ?= $(firstword $(shell ls -t $(wildcard $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb) 2>/dev/null))
+CHECK_DB ?= $(firstword $(shell ls -t $(wildcard $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb \
+    $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/6_final.odb) 2>/dev/null))
 CHECK_ENV = DATABASE=$(CHECK_DB) RESULTS=$(FLOW_RESULTS) FLOW_HOME=$(FLOW_HOME) \
     SDC=$(abspath constraints/flow.sdc) CONFIG=$(abspath flow/config.mk)
 
@@ -87,7 +138,16 @@ check-slices:
 	$(CHECK_ENV) $(LAYOUT_SCRIPT) flow/check_slices.tcl
 
 timing-report:
-	$(CHECK_ENV) $(if $(findstring 4_cts,$(CHECK_DB)),CLOCK_TREE_BUILT=1) $(LAYOUT_SCRIPT) flow/report_timing.tcl
+	$(CHECK_ENV) $(if $(findstring 3_,$(notdir $(CHECK_DB))),,CLOCK_TREE_BUILT=1) $(LAYOUT_SCRIPT) flow/report_timing.tcl
+
+# Insertion delay and skew of the trees, at SS and FF
+clock-report:
+	mkdir -p $(FLOW_BUILD)/reports
+	for corner in slow fast; do \
+	    log=$(FLOW_BUILD)/reports/clock_$(basename $(notdir $(CHECK_DB)))_$$corner.log; \
+	    $(CHECK_ENV) CORNERS=$$corner $(LAYOUT_SCRIPT) flow/clock_report.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	    sed -n '/^clock report:/,$$p' $$log; \
+	done
 
 floorplan-check:
 	$(CHECK_ENV) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
@@ -119,8 +179,28 @@ $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
 early: $(PLACED_DEF)
 	signoff run signoff/goshawk_mfb.toml --early $(PLACED_DEF)
 
+# Sign-off: the whole run on the final layout, then the project's own
+# sign-off checks, which are make targets. Both run to the end; either
+# failing fails the target.
+SIGNOFF_SCRIPTS ?= own-signoff
+SIGNOFF_JOBS ?= $(FLOW_THREADS)
+SIGNOFF_ARGS ?=
+signoff: $(FINAL_GDS) $(NETLIST)
+	status=0; \
+	signoff run signoff/goshawk_mfb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS) || status=1; \
+	exit $$status
+
+# Timing alone between layouts
+signoff-timing: $(FINAL_GDS) $(NETLIST)
+	signoff run signoff/goshawk_mfb.toml -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff/timing
+
 # Floorplan picture of a database, with the gcells of a congestion report
 # of the router (CONGESTION=file) where one is given
 floorplan-picture:
-	DATABASE=$(CHECK_DB) DEF=$(abspath $(FLOW_BUILD))/picture.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+	KEEP_BLOCKAGES=1 DATABASE=$(CHECK_DB) DEF=$(abspath $(FLOW_BUILD))/picture.def $(LAYOUT_SCRIPT) flow/write_def.tcl
 	python3 flow/picture.py $(FLOW_BUILD)/picture.def $(FLOW_BUILD)/floorplan.png $(FLOW_RESULTS)/slices.tsv $(CONGESTION)
+
+# Picture of the final layout for the documents
+layout-picture: $(FINAL_DEF)
+	python3 flow/picture.py $(FINAL_DEF) doc/layout.png $(FLOW_RESULTS)/slices.tsv

@@ -52,7 +52,7 @@ if {[array size macro] != 7} {
 # Bank A sits above bank B. The left column is mirrored so that each pair
 # faces the channel between the columns, with the read pins at the lower ends.
 set top [expr {$plan::core_y1 - $plan::macro_height(history)}]
-set bottom [expr {$top - $plan::macro_height(history)}]
+set bottom [expr {$top - $plan::macro_height(history) - $plan::bank_gap}]
 set right_column [expr {$plan::core_x0 + $plan::macro_width(history) + $plan::channel(history)}]
 place_on_grid $macro(u_hist_a0) $plan::core_x0 $top MY
 place_on_grid $macro(u_hist_a1) $right_column $top R0
@@ -83,3 +83,22 @@ foreach wrapper {u_taps u_acc_lo u_acc_hi} {
     block_area $previous_edge $bottom $left $plan::core_y1
     set previous_edge $right
 }
+
+# Channel mouths
+# The history and tap read data leave their channels at the lower ends and
+# run east through the band on the horizontal layers, across the tap read
+# columns. Global routing overflowed there at the placer's density of 60%,
+# so the rows below the history mouth and around the tap read columns take
+# 40% at most. The blockages are soft, for the fixed taps and sliced
+# registers under them.
+proc thin_area {x0 y0 x1 y1 density} {
+    set blockage [odb::dbBlockage_create $plan::block \
+        [expr {round($x0 * $plan::dbu)}] [expr {round($y0 * $plan::dbu)}] \
+        [expr {round($x1 * $plan::dbu)}] [expr {round($y1 * $plan::dbu)}]]
+    $blockage setSoft
+    $blockage setMaxDensity $density
+}
+set mouth_density 40.0
+thin_area [expr {$channel_left - 5.0}] [expr {$history_bottom - 16.0}] [expr {$channel_right + 5.0}] $history_bottom $mouth_density
+lassign [box_um $macro(u_taps)] taps_left taps_bottom
+thin_area [expr {$channel_right + 30.0}] $plan::core_y0 [expr {$taps_left + 2.0}] $taps_bottom $mouth_density

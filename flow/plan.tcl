@@ -30,9 +30,13 @@ namespace eval plan {
     variable channel
     array set channel {history 30.0 taps 12.0 accumulator_low 10.0 accumulator_high 8.0}
     variable macro_halo 2.0
+    # Gap between banks A and B. Abutted, the lowest pin of each bank A macro
+    # sat 48 nm above bank B's obstruction and its wire could not be drawn
+    # clean; ten M4 tracks leave it room.
+    variable bank_gap 0.48
 
     # The south band below the history block, lane 0 in its lower half
-    variable band_top [expr {$core_y1 - 2 * $macro_height(history) - $macro_halo}]
+    variable band_top [expr {$core_y1 - 2 * $macro_height(history) - $bank_gap - $macro_halo}]
     variable lane_rows [expr {int(($band_top - $core_y0) / $row_height) / 2}]
     variable lane_bottom
     set lane_bottom(0) $core_y0

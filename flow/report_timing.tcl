@@ -1,24 +1,34 @@
 # Timing of a layout database at both corners, for the run records
 
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-    foreach vt {LVT SLVT} {
-        foreach group [list INVBUF_%s_${tag}_nldm_220122.lib.gz SIMPLE_%s_${tag}_nldm_211120.lib.gz AO_%s_${tag}_nldm_211120.lib.gz OA_%s_${tag}_nldm_211120.lib.gz SEQ_%s_${tag}_nldm_220123.lib] {
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $vt]
-        }
-    }
-    foreach macro {fakeram7_64x256 fakeram7_256x256 fakeram_256x128} {
-        read_liberty -corner $corner $lib_dir/$macro.lib
-    }
-}
+source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(DATABASE)
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(SDC)
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+
+# Routed wires are extracted, others estimated from the placement
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    # The timer sees the extraction through a SPEF
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    set spef [file join $::env(RESULTS) [file rootname [file tail $::env(DATABASE)]]_[pid].spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+} else {
+    estimate_parasitics -placement
+}
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

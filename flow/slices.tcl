@@ -95,11 +95,12 @@ proc free_x {y x width} {
 }
 
 set slots {}
+set blocks {}
 
 # Place one group of registers in bit-ordered columns from x left, centred
 # in the lane's rows, and fix them
-proc place_columns {registers lane stage left} {
-    upvar rows rows taken taken slots slots column_gap column_gap row_step row_step
+proc place_columns {registers lane stage left {keep_clear 0}} {
+    upvar rows rows taken taken slots slots column_gap column_gap row_step row_step blocks blocks
     set dbu $plan::dbu
     set count [llength $registers]
     set width [expr {[[[lindex $registers 0 2] getMaster] getWidth] / double($dbu)}]
@@ -132,7 +133,13 @@ proc place_columns {registers lane stage left} {
         $inst setPlacementStatus FIRM
         dict lappend taken $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
         lappend slots [list [$inst getName] $lane $stage [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        lappend box_x $x [expr {$x + [[$inst getMaster] getWidth]}]
+        lappend box_y $y [expr {$y + [[$inst getMaster] getHeight]}]
         incr index
+    }
+    if {$keep_clear} {
+        lappend blocks [list [tcl::mathfunc::min {*}$box_x] [tcl::mathfunc::min {*}$box_y] \
+            [tcl::mathfunc::max {*}$box_x] [tcl::mathfunc::max {*}$box_y]]
     }
     puts [format "slices: lane %d %-8s %4d registers in %d columns from x %.2f" $lane $stage $count $columns $left]
 }
@@ -156,9 +163,18 @@ foreach lane {0 1} {
             set columns [expr {int(ceil(double([llength $registers]) / ($plan::lane_rows / $row_step)))}]
             place_columns $registers $lane $stage [expr {$plan::core_x1 - $columns * $width - 1.0}]
         } else {
-            place_columns $registers $lane $stage $column_left($stage)
+            place_columns $registers $lane $stage $column_left($stage) [expr {$stage eq "operand"}]
         }
     }
+}
+
+# Operand blocks kept clear
+# The read data of both lanes end in the operand columns. Global routing ran
+# short of horizontal tracks inside their blocks, where the placer had filled
+# the gaps between the columns. A soft blockage over each block keeps the
+# placer out and leaves the gaps to repair buffers.
+foreach box $blocks {
+    [odb::dbBlockage_create $plan::block {*}$box] setSoft
 }
 
 set slot_file [file join $::env(RESULTS_DIR) slices.tsv]

@@ -99,8 +99,11 @@ if {[array size macro] == 7} {
 }
 
 # Keep-outs: a blockage over each pin channel, no cell within 2 um of a macro
+# The final database has its placement blockages taken out for the DEF.
 set blockages [llength [$block getBlockages]]
-if {$blockages < 4} {
+if {[string match 6_* [file tail $::env(DATABASE)]]} {
+    puts "floorplan: final database, placement blockages taken out"
+} elseif {$blockages < 4} {
     fail "$blockages placement blockages, expected one for each of the 4 pin channels"
 }
 set halo [expr {round(2.0 * $dbu)}]
@@ -179,17 +182,25 @@ foreach bterm [$block getBTerms] {
 }
 
 # Routing layers: M8 and M9 carry the supplies alone
+# A routed net's wire is read step by step; each step is on a layer.
+set decoder [odb::dbWireDecoder]
+set routed_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getName] in {M8 M9 Pad}} {
-            fail "signal net [$net getName] uses [[$shape getTechLayer] getName]"
+    incr routed_nets
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getName] in {M8 M9 Pad}} {
+            fail "signal net [$net getName] uses [$layer getName]"
             break
         }
     }
+}
+if {$routed_nets} {
+    puts "floorplan: $routed_nets routed signal nets, none above M7 unless listed"
 }
 foreach net {VDD VSS} {
     set supply [$block findNet $net]

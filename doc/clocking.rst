@@ -1,0 +1,216 @@
+Goshawk-MFB clocking
+====================
+
+Goshawk-MFB has two clocks, both from pins on the south edge. ``clk`` runs the
+whole core at 943 ps and ``ring_clk`` the ring node at 5 ns; in the ``shift``
+mode both run at 10 ns. They are asynchronous, and every crossing goes
+through the synchronizers and held registers that the specification lists.
+This chapter describes the trees that the layout builds for them, the place of
+the SRAM clocks on the ``clk`` tree, and the figures of the routed block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (``func``)
+     - sinks
+     - behind clock gates
+   * - ``clk``
+     - 943 ps
+     - 6,090 flops, 7 SRAM clock pins
+     - 5,526 flops behind 5 gates
+   * - ``ring_clk``
+     - 5 ns
+     - 153 flops
+     - none
+
+The clock gates are the kit's integrated gates behind ``goshawk_clock_gate``:
+the staging register (256 flops), the history write-back delay line (1,216),
+the lane pipeline of both lanes (1,224, one gate since the lanes share it),
+the solver (1,486) and the statistics datapath (1,344).
+
+Tree
+----
+
+The tree is built after placement by the tree builder, on each clock from its
+pin. Its skew is bounded at 20 ps: unbounded, the builder spends skew on the
+setup of single paths, and the block closes setup without that. The gated
+branches are balanced against the free ones by the builder itself.
+
+The platform estimates clock wires at 51 ohm/um, which is no layer of the
+kit. The trunks are routed from M5 up (``MIN_CLK_ROUTING_LAYER``), and the
+tree's estimate takes M5's values (19.3 ohm/um, 0.172 fF/um) from the
+platform's layer table.
+
+The sliced lane registers are fixed before the tree is built, so the tree and
+repair work around them; the slice check passes after the tree, after
+routing and on the final database (L22).
+
+SRAM clocks
+-----------
+
+The seven SRAMs want 50 ps of hold at their inputs at every corner (their
+Liberty has one typical view). With their clocks on time with the registers
+that drive them, a flop's clock-to-output at FF (about 30 ps for an
+``SDFHx1``, derated by 0.95) and a short wire leave each input about 25 ps
+short of the 58 ps that the hold and the 8 ps of hold uncertainty ask. Hold
+repair then put a buffer on nearly every one of the 1,726 SRAM inputs, all of
+them at the mouths of the pin channels, where routing is tightest (about
+1,780 buffers off the scan paths in the placement run before L1).
+
+The SRAM clocks therefore run early. Before the tree is built their clock pins
+are taken off the clock net (``flow/pre_cts.tcl``). After it, each pin is hung
+on the register tree (``flow/post_cts.tcl``): the script takes the mean
+arrival at the flops that launch the SRAM's inputs and capture its read data,
+aims 40 ps ahead of it at SS, and picks the tree net whose arrival, through
+two buffers and the wire to the pin, comes nearest. One buffer stands beside
+the tap net's driver and one beside the pin, so that the long wire up to the
+pin, at the upper end of the macro, loads neither the tree nor the pin. The
+delay of the two buffers and the wire is guessed from the wire's length and
+then measured; each try corrects the guess, and the pick stands once the pin
+is within 5 ps of its aim.
+
+The advance costs the SRAM input paths 40 ps of setup at SS, which they can
+spare: the address path to the far history macro keeps 105.4 ps and the
+write data more. The read paths gain it: 474.0 ps of slack to the history
+read registers and 621.1 ps to the tap read registers (L22, extracted
+wires).
+
+.. list-table:: SRAM clock arrival against its own registers, routed block (L22, extracted wires, OCV derates off)
+   :header-rows: 1
+
+   * - SRAM
+     - SS arrival (ps)
+     - SS advance on launch / capture (ps)
+     - FF arrival (ps)
+     - FF advance on launch / capture (ps)
+   * - ``u_hist_a0``
+     - 152.2
+     - 45.4 / 50.5
+     - 99.9
+     - 21.5 / 25.9
+   * - ``u_hist_a1``
+     - 151.9
+     - 45.7 / 50.8
+     - 96.0
+     - 25.4 / 29.8
+   * - ``u_hist_b0``
+     - 152.5
+     - 45.2 / 50.2
+     - 95.7
+     - 25.7 / 30.1
+   * - ``u_hist_b1``
+     - 153.2
+     - 44.4 / 49.5
+     - 96.8
+     - 24.6 / 29.0
+   * - ``u_taps``
+     - 151.9
+     - 46.3 / 48.4
+     - 95.8
+     - 26.0 / 26.9
+   * - ``u_acc_lo``
+     - 149.9
+     - 51.0 / 49.8
+     - 94.1
+     - 29.4 / 28.2
+   * - ``u_acc_hi``
+     - 139.1
+     - 61.1 / 60.2
+     - 89.3
+     - 34.0 / 32.7
+
+The advances are set on placement estimates, with the constraints' derates. On
+the routed block they read 44 to 61 ps at SS and 22 to 34 ps at FF, all of the
+change toward a larger advance, most at ``u_acc_hi`` (61 ps at SS). In L3, the
+first run with the advances, hold repair after the tree left 2 buffers directly
+in front of SRAM inputs, against about 1,780 in the placement run before L1.
+
+Figures
+-------
+
+``make clock-report`` measures the trees at SS and FF
+(``flow/clock_report.tcl``) on a database: the insertion delay of every
+register clock pin from the clock pin of the block, the spread of each gated
+branch and of the free one, and the SRAMs as above. Delays are the tree's own,
+the latest rising arrival at each pin without OCV derates and uncertainty, on
+extracted wires once the block is routed. The project's own sign-off measures
+the trees too, from the earliest to the latest arrival, and reads 26.6 ps of
+skew at the ``clk`` flops at SS and 20.2 ps at FF (L22).
+
+.. list-table:: Insertion delay at the flops, routed block (L22)
+   :header-rows: 1
+
+   * - clock and branch
+     - flops
+     - SS min / mean / max (ps)
+     - SS spread (ps)
+     - FF min / mean / max (ps)
+     - FF spread (ps)
+   * - ``clk``, all
+     - 6,090
+     - 189.7 / 198.7 / 206.8
+     - 17.1
+     - 114.4 / 121.9 / 130.0
+     - 15.6
+   * - ``clk``, ungated
+     - 564
+     - 191.5 / 196.8 / 201.5
+     - 10.0
+     - 117.0 / 120.9 / 127.0
+     - 9.9
+   * - ``clk``, staging gate
+     - 256
+     - 197.9 / 199.5 / 200.9
+     - 2.9
+     - 120.9 / 122.4 / 123.7
+     - 2.8
+   * - ``clk``, history line gate
+     - 1,216
+     - 193.5 / 197.0 / 201.7
+     - 8.1
+     - 118.9 / 121.4 / 124.8
+     - 5.9
+   * - ``clk``, lane gate
+     - 1,224
+     - 195.2 / 201.1 / 204.8
+     - 9.5
+     - 118.1 / 123.5 / 130.0
+     - 11.9
+   * - ``clk``, solver gate
+     - 1,486
+     - 189.7 / 193.5 / 198.1
+     - 8.4
+     - 114.4 / 117.7 / 122.2
+     - 7.8
+   * - ``clk``, statistics gate
+     - 1,344
+     - 200.9 / 204.5 / 206.8
+     - 5.9
+     - 122.2 / 125.6 / 128.7
+     - 6.5
+   * - ``ring_clk``
+     - 153
+     - 61.3 / 62.1 / 63.2
+     - 1.9
+     - 38.3 / 39.2 / 40.4
+     - 2.1
+
+The means of the gated branches lie within 11 ps of each other at SS and
+8 ps at FF, the statistics branch latest and the solver's earliest. The
+spread over all ``clk`` flops, 17.1 ps at SS, is 1.8% of the period and
+within the builder's bound of 20 ps.
+
+Sign-off's clock checks (slew at the clock pins, port registers against the
+mean arrival) pass on L22, and its setup and hold slack with propagated
+clocks is +37.0 ps and +17.4 ps over both modes and all three corners
+(L22).
+
+Open
+----
+
+The advance is set at SS on placement estimates, and the advances at FF, where
+hold binds, come out at 22 to 34 ps on the routed block (L22). Hold at the
+SRAM inputs was not counted on L22; in L3 two buffers remained there. Setting
+the advance from the routed block at FF, which would tie it to the corner
+where it matters, is not done.
