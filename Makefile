@@ -14,6 +14,7 @@ all: test
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include scripts/scripts.mk
 
 # Reference model and vectors

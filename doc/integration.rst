@@ -1,0 +1,300 @@
+Goshawk-MFB integration
+=======================
+
+Goshawk-MFB is one flat hard macro in ASAP7: a 256-mode predictive modal
+filter bank with seven SRAM macros, timed at 943 ps at the SS corner. This
+note is for the engineer who places it in the chip. It lists the views that
+the block hands over, what the chip must give the block, and what the views
+can't tell. The function and the ports are in the specification and in the
+Goshawk-MFB interface document; the layout is in the Goshawk-MFB floorplan
+document.
+
+Unless a row says otherwise, layout figures are from the final layout L22,
+view figures from ``make views`` on L22's final database, and power and drop
+figures from the whole sign-off run on L22.
+
+Views
+-----
+
+``make views`` builds the views from the signed-off database and checks each
+of them against the final DEF. They land in build/views/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``goshawk_mfb.gds``
+     - the signed-off layout, copied unchanged
+   * - ``goshawk_mfb.lef``
+     - abstract: size, pins, supply pins and obstructions
+   * - ``goshawk_mfb_SS.lib``, ``goshawk_mfb_TT.lib``, ``goshawk_mfb_FF.lib``
+     - timing models, one for each corner
+   * - ``goshawk_mfb.v``
+     - netlist with the scan chains, without supply connections and
+       without taps, fill and decap cells
+   * - ``goshawk_mfb.spef``
+     - parasitics of the routed block
+   * - ``goshawk_mfb_func.sdc``, ``goshawk_mfb_shift.sdc``
+     - the block's constraints in each mode, with the port budgets
+
+Each timing model is written in a session that loads its corner alone, from
+the layout constraints with the driving cells taken out. With several corners
+loaded, every model would carry the slow clock-to-output; with a driving cell
+on the clock port, its delay would stand in every arc. The layout constraints
+leave ``scan_en`` free, so the scan ports keep their arcs too. The models
+carry timing only, no power.
+
+The extraction rules of the kit have one process corner, so one SPEF serves
+every corner. The constraint files are the block's own mode constraints as
+the timer reads them on the routed block. The budgets' reference register is
+named in them, so they apply to the netlist and SPEF above in a flat run.
+
+``make views`` fails if a view disagrees with the DEF. It checks that the
+LEF's size and every pin's direction, layer and shape equal the DEF's, that
+every model has every port with its direction, both clock pins, setup and
+hold arcs on the inputs and clock-to-output arcs on the outputs, and that the
+models order by corner. ``make views-check-faults`` runs that check on nine
+damaged copies of the views, each of which it must fail.
+
+.. list-table:: ``cmd_data[0]`` clock-to-output in the models, late rise at
+   the smallest load (``make views`` on L22)
+   :header-rows: 1
+
+   * - corner
+     - delay (ps)
+   * - SS
+     - 325.6
+   * - TT
+     - 233.6
+   * - FF
+     - 183.1
+
+Outline and pins
+----------------
+
+The macro is 228.420 x 153.900 um (L22), with a 224.100 x 149.580 um core
+2.16 um inside its edge. Signals are routed on M2 to M7. M8 and M9 carry only
+the supply mesh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+   * - west
+     - M4
+     - ``res_data[31:0]``, ``res_valid``, ``res_frame_start``
+   * - east
+     - M4
+     - ``cmd_data[31:0]``, ``cmd_valid``
+   * - south
+     - M5
+     - ``clk``, ``rst_n``, ``scan_en``, ``ring_clk``, ``ring_rst_n``,
+       ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``,
+       ``ring_out``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - top
+     - M9
+     - ``VDD``, ``VSS``
+
+Bit ``i`` of ``res_data`` on the west edge and bit ``i`` of ``cmd_data`` on
+the east edge sit at the same height. The LEF obstructs every layer from M1
+to M9 over the whole macro. The pin shapes, the M9 straps among them, lie
+inside those obstructions.
+
+Supply
+------
+
+The supply pins are the M9 straps of the block's mesh, 1.6 um wide and running
+north to south from y = 2.151 um to 151.749 um. Each net has eleven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - strap centres, x (um)
+   * - ``VDD``
+     - 7.36, then every 21.6 up to 223.36
+   * - ``VSS``
+     - 4.16, then every 21.6 up to 220.16
+
+The budget for static drop is 2% a rail, 14 mV at 0.7 V. Sign-off fed the
+mesh along the whole length of every M9 strap and measured the block's own
+share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power at the workload
+     - 42.0 mW
+     - sign-off of L22
+   * - static drop, ``VDD``
+     - 0.82% (5.8 mV)
+     - sign-off of L22
+   * - static drop, ``VSS``
+     - 0.87% (6.1 mV)
+     - sign-off of L22
+   * - left for the chip's grid down to the straps, worst rail
+     - 1.13% (7.9 mV)
+     - 2% less sign-off's ``VSS`` figure
+
+The chip's grid must therefore hold each strap close to the supply along its
+length. A few feed points on each strap would add the strap's own drop to the
+block's.
+
+Clocks and resets
+-----------------
+
+``clk`` runs the core at 943 ps and ``ring_clk`` the ring node at 5 ns. They
+are asynchronous to each other, and every crossing inside the block goes
+through its own synchronizers. In the ``shift`` mode both run at 10 ns.
+
+Each clock has its own tree from its pin. The latency from the pin to the
+block's registers is part of the models' arcs, and these figures tell the
+chip's tree builder how far the block's registers lie behind the pin.
+
+.. list-table:: Insertion delay from the clock pin to the registers, routed
+   block, without OCV derates (L22)
+   :header-rows: 1
+
+   * - clock
+     - flops
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - ``clk``
+     - 6,090
+     - 189.7 / 198.7 / 206.8
+     - 114.4 / 121.9 / 130.0
+   * - ``ring_clk``
+     - 153
+     - 61.3 / 62.1 / 63.2
+     - 38.3 / 39.2 / 40.4
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each enters a
+2-flop synchronizer in its own clock domain, and must be held low for at
+least 8 cycles of that clock: 7.6 ns for ``rst_n``, 40 ns for ``ring_rst_n``.
+The wire from either pin to its synchronizer is bounded to one core period.
+
+Port budgets
+------------
+
+The block was closed against these budgets outside it. A budget counts from
+the mean arrival of the port's clock at the block's registers, not from the
+clock pin. For a residual input at SS that means the data must be at the pin
+no later than 198.7 + 380 ps after the clock edge at ``clk`` (L22), and may
+change no earlier than the mean arrival itself. The constraint files name
+the register whose arrival stands for the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - input delay, max / min
+     - output delay, max / min
+   * - ``res_valid``, ``res_frame_start``, ``res_data``
+     - ``func``
+     - ``clk``
+     - 380 / 0 ps
+     -
+   * - ``cmd_valid``, ``cmd_data``
+     - ``func``
+     - ``clk``
+     -
+     - 430 / 0 ps
+   * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
+     - ``func``
+     - ``ring_clk``
+     - 2.0 / 0 ns
+     -
+   * - ``ring_out``
+     - ``func``
+     - ``ring_clk``
+     -
+     - 2.2 / 0 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``shift``
+     - ``clk``
+     - 2.0 / 0 ns
+     - 2.2 / 0 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``shift``
+     - ``ring_clk``
+     - 2.0 / 0 ns
+     - 2.2 / 0 ns
+
+Every input was timed with a ``BUFx4_ASAP7_75t_L`` driving it and every
+output with 3 fF of load. The chip must drive each input at least as strongly
+and load each output no more, or time the difference at the top.
+
+Register ring
+-------------
+
+Software reaches the block's registers and SRAMs through a 64-bit shift
+register on ``ring_clk``. A command word goes in on ``ring_in`` least
+significant bit first while ``ring_shift`` is high, and ``ring_update`` hands
+it to the core. ``ring_capture`` loads the result of the last command, which
+then shifts out on ``ring_out``. Software polls the captured word until its
+``result_new`` bit is set. The word formats, the operations and the register
+map are in the Goshawk-MFB interface document, sections Ring node, Command
+word and Capture word.
+
+Scan
+----
+
+The block has eight scan chains, stitched by location after placement. Chains
+0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Chain ``k`` runs from
+``scan_in[k]`` to ``scan_out[k]``. ``scan_en`` is static: 0 in the functional
+mode and 1 while shifting, and both clocks run at 10 ns while it is high.
+
+.. list-table:: Chain lengths, from the chain order of L22
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 6
+     - ``clk``
+     - 870
+   * - 7
+     - ``ring_clk``
+     - 153
+
+The scan flops have only an inverted output, so every stage inverts. A bit
+that passes a chain of ``n`` flops comes out inverted ``n`` times: unchanged
+through chains 0 to 6, inverted through chain 7.
+
+What the chip provides
+----------------------
+
+* A driver on every input at least as strong as ``BUFx4_ASAP7_75t_L``, and at
+  most 3 fF of load on every output.
+* The budgets above, in each mode, from the mean clock arrival at the block's
+  registers.
+* ``clk`` and ``ring_clk`` on their pins, each with a tree that allows for
+  the block's insertion delay.
+* Both resets, each held low for 8 cycles of its clock, and ``scan_en`` tied
+  or driven low outside scan.
+* The supply on the M9 straps along their length.
+* No signal on M8 or M9 over the macro: both layers are the block's supply
+  mesh.
+
+Known limits
+------------
+
+The kit's SRAM views are typical only, the same at every corner. The
+constraints give the SRAMs twice the derate of the logic, 10% late and 10%
+early, and sign-off marks every path that touches an SRAM as an estimate.
+Timing that involves the SRAMs, and with it the models' arcs through them, is
+therefore an estimate too.
+
+The kit has no layout of the SRAMs. The GDS holds each SRAM as its LEF
+abstract, so the macros' insides are missing from it.
+
+One set of extraction rules serves every corner, so the SPEF and the models'
+wire delays are the same at SS, TT and FF.
