@@ -509,6 +509,11 @@ covers every cycle in which a register behind it can change.
 Floorplan
 ---------
 
+The RTL is frozen at commit eb7e8ff, with a core of 224.100 x 149.580 um
+(33,520.9 um2) in a die of 228.420 x 153.900 um, from the scan-mapped netlist
+at 56% starting utilization and 3:2. A later RTL change needs a reason from a
+report, a review or a failing test.
+
 The floorplan chapter, with the derivation of the outline, the macro places,
 the pin sides and the power grid, is doc/floorplan.rst.
 
