@@ -252,6 +252,17 @@ figure that the run did not reach or that was not counted.
      - 0
      - 19,560
      - 43,836
+   * - L23
+     - ``make signoff`` in a clean clone of commit fe595e5
+       (`l23_clean_signoff.rst`)
+     - GDS, whole sign-off
+     - +26.4
+     - 0
+     - +12.6
+     - 6 on 6
+     - 0
+     - 19,560
+     - 43,836
 
 L12 repeats L10 from the floorplan on, at 8 threads, with the tree's options
 moved into the tools' make include: its final DEF is equal to L10's byte for
