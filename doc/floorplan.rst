@@ -138,7 +138,10 @@ macros, which block only M1 to M4, take what does not fit.
      - 8 um
 
 The history channel is narrower than the rule gives (42 um), because the core
-width leaves only 14.4 um east of ``u_acc_hi``. It is the placement's
+width leaves only 14.4 um east of ``u_acc_hi``. Its pin count overstates the
+wires that cross its mouth: the four history macros share one write-data bus,
+and the read data of the two macros of a column share one bus, so about 860
+signals cross the mouth instead of about 2,080. It is the placement's
 congestion hot spot (see `Layout results`_).
 
 Rows are cut 2 um around every macro, and no cell is placed there. A soft
@@ -163,8 +166,8 @@ to 55.648 um (the history block's lower edge less the 2 um keep-out). Its 198
 rows are split between the lanes: lane 0 takes rows 0 to 98 (2.16 to
 28.89 um) and lane 1 rows 99 to 197 (28.89 to 55.62 um). East of the history
 block the band grows by 9.6 um under the tap and accumulator macros, which
-end higher. The court of the history path (input registers, 4:1 read mux,
-write-back delay line) fills the band below the history block, and the
+end higher. The court of the history path (input registers, the column and half
+read selects, write-back delay line) fills the band below the history block, and the
 statistics unit and the solver the band under the accumulators and the strip
 east of ``u_acc_hi``.
 
@@ -398,7 +401,7 @@ while ``scan_en`` is low. Synthesis bars ``DFFHQx4``, which has no scan twin,
 and the asynchronous and falling-edge flops.
 
 After the global placement the flops are stitched by location into eight
-chains. Chains 0 to 6 hold the 6,089 ``clk`` flops, 869 or 870 each. Each takes a
+chains. Chains 0 to 6 hold the 6,090 ``clk`` flops, 870 each. Each takes a
 strip of the die in x and runs up and down stripes about 8 um wide, so that
 it starts and ends at the south edge where its ports are. Chain 7 holds the
 153 ``ring_clk`` flops. The two stages of a synchronizer stay next to each
