@@ -3,9 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 placed cells. This is a ceiling at twice that
+# Planned size, corrected after trial synthesis with four statistics
+# multipliers: about 44,000 placed cells. This is a ceiling at twice that
 # estimate, because synthesis settings alone move the count by half.
-cells = 100000
+cells = 88000
 
 [limits]
 ir_drop_pct = 2.0
@@ -83,3 +84,9 @@ max = 10
 [[goal]]
 figure = "bench_frame_cycles"
 max = 128
+
+# Outline frozen with the RTL: a core of 224.100 x 149.580 um at 56% starting
+# utilization, in a 3:2 die
+[[goal]]
+figure = "die_area_um2"
+max = 35160
