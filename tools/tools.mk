@@ -84,3 +84,14 @@ gate_simulation = $(call simulation,$(1),-nospecify $(2))
 # thread count
 VIEWS_THREADS ?= 4
 VIEWS_SCRIPT = $(LAYOUT_EXE) -exit -no_splash -threads $(VIEWS_THREADS)
+
+# The machine's own tools, which no package provides: CI fails at once
+# without them
+MACHINE_TOOLS = $(SYNTHESIS_EXE) $(LAYOUT_EXE) $(SIMULATOR_EXE) $(EQUIVALENCE_EXE) signoff
+.PHONY: tools-check
+tools-check:
+	@for tool in $(MACHINE_TOOLS); do \
+	    command -v $$tool >/dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
+	done
+	@test -f "$(FLOW_HOME)/Makefile" || { echo "tools-check: FLOW_HOME does not point at the layout flow"; exit 1; }
+	@echo "tools-check: $(notdir $(MACHINE_TOOLS)) and the layout flow in $(FLOW_HOME)"
