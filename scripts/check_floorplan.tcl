@@ -31,7 +31,7 @@ foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 ASAP7_USE_VT 
     }
 }
 
-# Outline: the settings' core and die, 3:2, 56% of the scan-mapped netlist
+# Outline: the settings' core and die, both 3:2, 56% of the scan-mapped netlist
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_um [format "%.3f %.3f %.3f %.3f" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
@@ -41,8 +41,13 @@ if {$core_um ne $setting(CORE_AREA) || $die_um ne $setting(DIE_AREA)} {
 }
 set width [um [$core dx]]
 set height [um [$core dy]]
-if {abs($width / $height - 1.5) > 0.01} {
+if {abs($width / $height / 1.5 - 1.0) > 0.005} {
     fail [format "core is %.3f x %.3f um, not 3:2" $width $height]
+}
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+if {abs($die_width / $die_height / 1.5 - 1.0) > 0.005} {
+    fail [format "die is %.3f x %.3f um (%.4f:1), not 3:2" $die_width $die_height [expr {$die_width / $die_height}]]
 }
 if {![info exists netlist_area]} {
     fail "outline settings give no netlist area"
@@ -54,7 +59,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-puts [format "floorplan: core %.3f x %.3f um, utilization %.1f%% now" $width $height [expr {100 * $placed_area / $width / $height}]]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%% now" $width $height $die_width $die_height [expr {100 * $placed_area / $width / $height}]]
 
 # Macros: places and orientations of the plan
 foreach inst [$block getInsts] {

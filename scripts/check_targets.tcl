@@ -1,4 +1,4 @@
-# Area and threshold targets of a layout database
+# Area, outline and threshold targets of a layout database
 
 # Starting utilization counts the synthesized netlist with every flop at the
 # area of its scan twin, and the macros, over the database's core.
@@ -70,6 +70,14 @@ item starting_utilization [expr {abs($utilization - 56.0) <= 1.0}] \
 set ratio [expr {$width / $height}]
 item core_aspect [expr {abs($ratio / 1.5 - 1.0) <= 0.01}] \
     [format "%.4f (%.3f x %.3f um)" $ratio $width $height] "outside 1.5 +-1%"
+
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set die_ratio [expr {$die_width / $die_height}]
+item die_aspect [expr {abs($die_ratio / 1.5 - 1.0) <= 0.005}] \
+    [format "%.4f (%.3f x %.3f um, %.1f um2)" $die_ratio $die_width $die_height [expr {$die_width * $die_height}]] \
+    "outside 1.5 +-0.5%"
 
 # Threshold mix of the standard cells; taps, fill and decaps have no logic
 set logic_cells 0

@@ -6,10 +6,12 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Core 10% narrower: utilization and aspect off target
+# Core and die 10% narrower: utilization and both aspects off target
 set core [$block getCoreArea]
 set narrower [expr {[$core xMax] - [$core dx] / 10}]
 $block setCoreArea [odb::Rect [$core xMin] [$core yMin] $narrower [$core yMax]]
+set die [$block getDieArea]
+$block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] - [$core dx] / 10}] [$die yMax]]
 
 # Every LVT cell on its SLVT twin
 set swapped 0
@@ -49,4 +51,4 @@ $register setLocation [expr {$x + 5 * $dbu}] $y
 $register setPlacementStatus $status
 
 write_db $::env(DAMAGED)
-puts "damaged database: core [format %.3f [expr {double($narrower - [$core xMin]) / $dbu}]] um wide, $swapped cells on SLVT, res_valid on the east edge, [$register getName] moved 5 um"
+puts "damaged database: core [format %.3f [expr {double($narrower - [$core xMin]) / $dbu}]] um wide, die [format %.3f [expr {double([[$block getDieArea] dx]) / $dbu}]] um wide, $swapped cells on SLVT, res_valid on the east edge, [$register getName] moved 5 um"

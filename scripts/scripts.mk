@@ -45,13 +45,13 @@ reset-xprop:
 	$(OWN) items reset_xprop $$? $(OWN_OUT)/reset_xprop.log $(OWN_OUT)/reset_xprop.items \
 	    --expect xprop_cmd_valid,xprop_cmd_data,xprop_ring_out,xprop_scan_out,xprop_stimulus
 
-# Starting utilization, 3:2 core and SLVT share
+# Starting utilization, 3:2 core and die, SLVT share
 check-targets:
 	mkdir -p $(OWN_OUT)
 	DATABASE=$(OWN_DB) NETLIST=$(OWN_NETLIST) timeout $(OWN_TIMEOUT) $(CHECK_SCRIPT) scripts/check_targets.tcl \
 	    > $(OWN_OUT)/targets.log 2>&1; \
 	$(OWN) items targets $$? $(OWN_OUT)/targets.log $(OWN_OUT)/targets.items \
-	    --expect starting_utilization,core_aspect,slvt_share
+	    --expect starting_utilization,core_aspect,die_aspect,slvt_share
 
 # Clock latency and skew at SS and FF
 check-clock-tree:
@@ -108,5 +108,5 @@ own-signoff-faults:
 	    OWN_OUT=$(OWN_FAULT_DIR) OWN_DB=$(OWN_FAULT_DIR)/damaged.odb
 	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-clock-tree OWN_OUT=$(OWN_FAULT_DIR) OWN_DB=$(OWN_PLACED_DB)
 	$(OWN) faults $(OWN_FAULT_DIR) scan_shift:scan_chain_3 reset_xprop:xprop_cmd_data \
-	    targets:starting_utilization,core_aspect,slvt_share pin_sides:pin_sides slices:slices \
+	    targets:starting_utilization,core_aspect,die_aspect,slvt_share pin_sides:pin_sides slices:slices \
 	    clock_tree:clock_tree_clk_ss,clock_tree_ring_clk_ss,clock_tree_clk_ff,clock_tree_ring_clk_ff
