@@ -2,6 +2,7 @@
 
 import argparse
 import hashlib
+import math
 import re
 import sys
 
@@ -84,17 +85,35 @@ def lef_macro(path, units):
             if found:
                 shapes.append((layer, tuple(round(float(v) * units) for v in found.groups())))
         pins[pin] = (direction, use, sorted(shapes))
-    obstructions = set(re.findall(r"^    LAYER (\S+) ;", body.split("  OBS", 1)[1], re.M)) if "  OBS" in body else set()
+    obstructions = {}
+    layer = None
+    for line in (body.split("\n  OBS\n", 1)[1] if "\n  OBS\n" in body else "").splitlines():
+        found = re.match(r"\s*LAYER (\S+)", line)
+        if found:
+            layer = found.group(1)
+            obstructions.setdefault(layer, [])
+            continue
+        found = re.match(r"\s*RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", line)
+        if found:
+            obstructions[layer].append(tuple(round(float(v) * units) for v in found.groups()))
+        elif line.strip() not in ("", "END"):
+            raise ViewError(f"{path}: obstruction line {line.strip()!r} not understood")
     return name, (round(float(size.group(1)) * units), round(float(size.group(2)) * units)), pins, obstructions
 
 
-def check_lef(path, die, pins, faults):
+def check_lef(path, die, pins, technology, supply_layer, straps, faults):
     name, size, lef_pins, obstructions = lef_macro(path, 1000)
     if name != TOP:
         faults.append(f"LEF: macro {name}, not {TOP}")
     die_size = (die[2] - die[0], die[3] - die[1])
     if size != die_size:
         faults.append(f"LEF: size {size} nm against the DEF's die {die_size} nm")
+    outline = (0, 0) + size
+    routing = list(technology)
+    if supply_layer not in routing:
+        raise ViewError(f"technology LEF: no routing layer {supply_layer}")
+    check_supply_pins(lef_pins, obstructions.get(supply_layer, []), outline, technology[supply_layer],
+                      supply_layer, straps, faults)
     for pin in sorted(set(pins) - set(lef_pins)):
         faults.append(f"LEF: pin {pin} of the DEF is missing")
     for pin in sorted(set(lef_pins) - set(pins)):
@@ -104,14 +123,169 @@ def check_lef(path, die, pins, faults):
             faults.append(f"LEF: pin {pin} is {lef_pins[pin][:2]}, the DEF has {pins[pin][:2]}")
         if pins[pin][2] != lef_pins[pin][2]:
             faults.append(f"LEF: pin {pin} has other shapes than in the DEF")
-    for supply, use in (("VDD", "POWER"), ("VSS", "GROUND")):
-        shapes = lef_pins.get(supply, (None, None, []))
-        if shapes[1] != use or not shapes[2] or {layer for layer, _ in shapes[2]} != {"M9"}:
-            faults.append(f"LEF: {supply} is not a {use} pin on M9 alone")
-    for layer in ("M1", "M8", "M9"):
-        if layer not in obstructions:
-            faults.append(f"LEF: no obstruction on {layer}")
-    return len(lef_pins)
+
+    # Every routing layer below the supply layer blocked over the whole macro
+    for layer in routing[:routing.index(supply_layer)]:
+        left = subtract([outline], obstructions.get(layer, []))
+        if left:
+            faults.append(f"LEF: {layer} is not blocked over the whole macro, open at {left[0]} nm")
+    return len(lef_pins), len(obstructions.get(supply_layer, []))
+
+
+# Supply pins of the LEF against the DEF's straps
+
+def technology_layers(path):
+    """Routing layers of the technology LEF, bottom up: name -> spacing rule."""
+    layers = {}
+    for name, body in re.findall(r"^LAYER (\S+)\n(.*?)^END \1", read_text(path), re.S | re.M):
+        if not re.search(r"TYPE ROUTING ;", body):
+            continue
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH([\d.\s]+)((?:WIDTH[\d.\s]+)+);", body)
+        if table:
+            lengths = [round(float(v) * 1000) for v in table.group(1).split()]
+            rows = []
+            for row in re.findall(r"WIDTH([\d.\s]+)", table.group(2)):
+                values = [round(float(v) * 1000) for v in row.split()]
+                if len(values) != len(lengths) + 1:
+                    raise ViewError(f"{path}: layer {name} has a spacing row of {len(values) - 1} entries")
+                rows.append((values[0], values[1:]))
+            layers[name] = (lengths, rows)
+        else:
+            spacing = re.search(r"^\s*SPACING ([\d.]+) ;", body, re.M)
+            if spacing is None:
+                raise ViewError(f"{path}: layer {name} has no spacing rule")
+            layers[name] = ([0], [(0, [round(float(spacing.group(1)) * 1000)])])
+    if not layers:
+        raise ViewError(f"{path}: no routing layers")
+    return layers
+
+
+def spacing(rule, width, length):
+    """Spacing (nm) of a shape of this width along a parallel run of this length."""
+    lengths, rows = rule
+    row = [values for threshold, values in rows if width > threshold or threshold == rows[0][0]][-1]
+    column = [i for i, threshold in enumerate(lengths) if length > threshold or i == 0][-1]
+    return row[column]
+
+
+def def_straps(path, layer, origin):
+    """Special wires of the supply nets on one layer, from the die's corner: net -> (use, [box])."""
+    text = read_text(path)
+    section = re.search(r"^SPECIALNETS \d+ ;\n(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if section is None:
+        raise ViewError(f"{path}: no SPECIALNETS section")
+    straps = {}
+    for entry in section.group(1).split(";"):
+        if not entry.strip():
+            continue
+        name = re.match(r"\s*-\s+(\S+)", entry)
+        use = re.search(r"\+ USE (\w+)", entry)
+        if name is None:
+            raise ViewError(f"{path}: special net entry {entry.strip()[:60]!r} not understood")
+        if use is None or use.group(1) not in ("POWER", "GROUND"):
+            continue
+        boxes = []
+        for rect_layer, *corners in re.findall(r"\+ RECT (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry):
+            if rect_layer == layer:
+                x0, y0, x1, y1 = map(int, corners)
+                boxes.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+        if re.search(rf"\+ POLYGON {layer}\b", entry):
+            raise ViewError(f"{path}: {name.group(1)} has a polygon on {layer}, which the check does not handle")
+        for wire in re.split(r"\+ (?:ROUTED|FIXED|COVER)|\bNEW\b", entry)[1:]:
+            head = re.match(r"\s*(\w+) (\d+)", wire)
+            if head is None or head.group(1) != layer:
+                continue
+            # A via at a point adds no wire.
+            points = re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: (\d+))? \)",
+                                re.split(r"\+ (?:RECT|POLYGON)\b", wire)[0])
+            half = int(head.group(2)) // 2
+            previous = None
+            for x, y, extension in points:
+                x = previous[0] if x == "*" else int(x)
+                y = previous[1] if y == "*" else int(y)
+                extension = int(extension) if extension else 0
+                if previous is not None:
+                    (x0, y0), (x1, y1) = sorted([previous[:2], (x, y)])
+                    if x0 == x1:
+                        boxes.append((x0 - half, y0 - extension, x0 + half, y1 + extension))
+                    elif y0 == y1:
+                        boxes.append((x0 - extension, y0 - half, x1 + extension, y0 + half))
+                    else:
+                        raise ViewError(f"{path}: {name.group(1)} has a diagonal wire on {layer}")
+                previous = (x, y, extension)
+        if boxes:
+            straps[name.group(1)] = (use.group(1), sorted((x0 - origin[0], y0 - origin[1], x1 - origin[0], y1 - origin[1])
+                                                          for x0, y0, x1, y1 in boxes))
+    if not straps:
+        raise ViewError(f"{path}: no supply wires on {layer}")
+    return straps
+
+
+def subtract(boxes, holes):
+    """Parts of the boxes outside every hole."""
+    for left, bottom, right, top in holes:
+        pieces = []
+        for x0, y0, x1, y1 in boxes:
+            if left >= x1 or right <= x0 or bottom >= y1 or top <= y0:
+                pieces.append((x0, y0, x1, y1))
+                continue
+            if left > x0:
+                pieces.append((x0, y0, left, y1))
+            if right < x1:
+                pieces.append((right, y0, x1, y1))
+            if bottom > y0:
+                pieces.append((max(x0, left), y0, min(x1, right), bottom))
+            if top < y1:
+                pieces.append((max(x0, left), top, min(x1, right), y1))
+        boxes = pieces
+    return boxes
+
+
+def check_supply_pins(lef_pins, obstructions, outline, rule, layer, straps, faults):
+    supplies = {name: pin for name, pin in lef_pins.items() if pin[1] in ("POWER", "GROUND")}
+    for net, (use, boxes) in sorted(straps.items()):
+        pin = supplies.get(net)
+        if pin is None:
+            faults.append(f"LEF: supply net {net} of the DEF has no pin")
+            continue
+        if pin[:2] != ("INOUT", use):
+            faults.append(f"LEF: supply pin {net} is {pin[:2]}, not (INOUT, {use})")
+        shapes = {box for shape_layer, box in pin[2] if shape_layer == layer}
+        for box in boxes:
+            if box not in shapes:
+                owner = [other for other, other_pin in supplies.items() if (layer, box) in other_pin[2]]
+                faults.append(f"LEF: strap {box} nm of {net} is " +
+                              (f"a pin shape of {owner[0]}" if owner else "not a pin shape"))
+        for shape_layer, box in pin[2]:
+            if shape_layer != layer or box not in boxes:
+                faults.append(f"LEF: supply pin {net} has a shape on {shape_layer} at {box} nm that is no strap of the DEF")
+    for net in sorted(set(supplies) - set(straps)):
+        faults.append(f"LEF: supply pin {net} has no strap in the DEF")
+
+    # Obstructions clear of the pins by the layer's spacing, and the rest of
+    # the layer blocked
+    shapes = [box for pin in supplies.values() for shape_layer, box in pin[2] if shape_layer == layer]
+    keepouts = []
+    for x0, y0, x1, y1 in shapes:
+        width, length = sorted((x1 - x0, y1 - y0))
+        clearance = spacing(rule, width, length)
+        keepouts.append((x0 - clearance, y0 - clearance, x1 + clearance, y1 + clearance))
+        for ox0, oy0, ox1, oy1 in obstructions:
+            across = max(ox0 - x1, x0 - ox1)
+            along = max(oy0 - y1, y0 - oy1)
+            if across < 0 and along < 0:
+                faults.append(f"LEF: obstruction {(ox0, oy0, ox1, oy1)} nm on {layer} covers a supply pin at {(x0, y0, x1, y1)} nm")
+                continue
+            run = -along if across >= 0 else -across
+            wider = max(width, min(ox1 - ox0, oy1 - oy0))
+            gap = max(across, along) if min(across, along) < 0 else math.hypot(across, along)
+            if gap < spacing(rule, wider, max(run, 0)):
+                faults.append(f"LEF: obstruction {(ox0, oy0, ox1, oy1)} nm on {layer} is {gap} nm from a supply pin, "
+                              f"the layer wants {spacing(rule, wider, max(run, 0))} nm")
+    left = subtract(subtract([outline], obstructions), keepouts)
+    if left:
+        faults.append(f"LEF: {layer} is open away from the supply pins, at {left[0]} nm and {len(left) - 1} more")
+    return len(shapes)
 
 
 # Liberty
@@ -274,6 +448,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", nargs=2, metavar=("SIGNED_OFF", "VIEW"), required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--supply-layer", required=True, help="layer of the supply straps and pins")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--liberty", nargs="+", metavar="CORNER=FILE", required=True,
@@ -287,8 +463,13 @@ def main():
     faults = []
     try:
         die, pins = def_pins(args.def_file)
-        lef_count = check_lef(args.lef, die, pins, faults)
+        straps = def_straps(args.def_file, args.supply_layer, die[:2])
+        lef_count, pieces = check_lef(args.lef, die, pins, technology_layers(args.tech_lef), args.supply_layer,
+                                      straps, faults)
         print(f"LEF: {lef_count} pins, {(die[2] - die[0]) / 1000} x {(die[3] - die[1]) / 1000} um")
+        for net, (use, boxes) in sorted(straps.items()):
+            print(f"LEF: {net} ({use}) against {len(boxes)} straps of the DEF on {args.supply_layer}")
+        print(f"LEF: {args.supply_layer} obstruction in {pieces} pieces")
         if digest(args.gds[0]) != digest(args.gds[1]):
             faults.append("GDS: differs from the signed-off one")
         check_netlist(args.netlist, pins, faults)

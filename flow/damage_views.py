@@ -52,6 +52,16 @@ def main():
         os.symlink(os.path.abspath(os.path.join(views, "goshawk_mfb_SS.lib")), os.path.join(folder, "goshawk_mfb_FF.lib"))
     elif fault == "netlist_supply":
         edit(own_copy(folder, "goshawk_mfb.v"), r"(\n\s*)\.(\w+)\(", r"\1.VDD(VDD),\1.\2(")
+    elif fault == "lef_supply_pins":
+        path = own_copy(folder, "goshawk_mfb.lef")
+        for use in ("POWER", "GROUND"):
+            edit(path, rf"^  PIN (\S+)\n    DIRECTION INOUT ;\n    USE {use} ;\n.*?^  END \1\n", "", re.S | re.M, every=True)
+    elif fault == "lef_strap_covered":
+        path = own_copy(folder, "goshawk_mfb.lef")
+        with open(path) as handle:
+            strap = re.search(r"^  PIN \S+\n    DIRECTION INOUT ;\n    USE POWER ;\n.*?(RECT .*? ;)", handle.read(),
+                              re.S | re.M).group(1)
+        edit(path, r"(^  OBS\n(?:.*\n)*?    LAYER M9 ;\n)", rf"\1     {strap}\n", re.M)
     elif fault == "sdc_budget":
         edit(own_copy(folder, "goshawk_mfb_func.sdc"), r"^set_output_delay .*\[get_ports \{cmd_valid\}\]\n", "", re.M, every=True)
     elif fault == "spef_missing":

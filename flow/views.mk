@@ -11,6 +11,7 @@ VIEWS_SDC := $(VIEWS_MODES:%=$(VIEWS_DIR)/goshawk_mfb_%.sdc)
 VIEWS_LAYOUT := $(VIEWS_DIR)/goshawk_mfb.lef $(VIEWS_DIR)/goshawk_mfb.v $(VIEWS_DIR)/goshawk_mfb.spef
 VIEWS_FILES := $(VIEWS_DIR)/goshawk_mfb.gds $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(VIEWS_SDC)
 VIEWS_ENV = DATABASE=$(abspath $(VIEWS_DB)) FLOW_HOME=$(FLOW_HOME)
+VIEWS_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # Inputs without a hold check in the constraints: the asynchronous resets and
 # the static scan enable
@@ -29,7 +30,8 @@ $(VIEWS_DIR)/goshawk_mfb.gds: $(FINAL_GDS)
 # process corner, so one SPEF serves every corner.
 $(VIEWS_LAYOUT) &: $(FINAL_GDS) flow/views_layout.tcl
 	mkdir -p $(VIEWS_WORK)
-	$(VIEWS_ENV) VIEWS=$(abspath $(VIEWS_DIR)) $(VIEWS_SCRIPT) flow/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
+	$(VIEWS_ENV) VIEWS=$(abspath $(VIEWS_DIR)) VIEWS_WORK=$(abspath $(VIEWS_WORK)) \
+	    $(VIEWS_SCRIPT) flow/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/layout.log; exit 1; }
 
 # The timing models' constraints: the layout's, with scan_en left free so
@@ -55,7 +57,8 @@ $(VIEWS_DIR)/goshawk_mfb_%.sdc: constraints/%.sdc constraints/interface.sdc $(VI
 # Each view against the final DEF. Words: the folder of the views
 views_check = python3 flow/check_views.py --def $(FINAL_DEF) \
     --gds $(FINAL_GDS) $(1)/goshawk_mfb.gds \
-    --lef $(1)/goshawk_mfb.lef --netlist $(1)/goshawk_mfb.v --spef $(1)/goshawk_mfb.spef \
+    --lef $(1)/goshawk_mfb.lef --tech-lef $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef --supply-layer M9 \
+    --netlist $(1)/goshawk_mfb.v --spef $(1)/goshawk_mfb.spef \
     --liberty $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(1)/goshawk_mfb_$(corner).lib) \
     --sdc $(foreach mode,$(VIEWS_MODES),$(mode)=$(1)/goshawk_mfb_$(mode).sdc) \
     --clocks clk ring_clk --no-hold $(VIEWS_NO_HOLD)
@@ -70,7 +73,8 @@ views-check:
 
 # The check on damaged copies of the views, each of which it must fail
 VIEWS_FAULT_DIR := $(VIEWS_WORK)/faults
-VIEWS_FAULTS := gds_other lef_size lef_pin liberty_direction liberty_hold liberty_corners netlist_supply sdc_budget spef_missing
+VIEWS_FAULTS := gds_other lef_size lef_pin lef_supply_pins lef_strap_covered liberty_direction liberty_hold liberty_corners \
+    netlist_supply sdc_budget spef_missing
 views-check-faults: $(VIEWS_FILES)
 	status=0; \
 	for fault in $(VIEWS_FAULTS); do \
