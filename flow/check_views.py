@@ -1,7 +1,9 @@
 """Hand-off views against the final DEF"""
 
 import argparse
+import gzip
 import hashlib
+import itertools
 import math
 import re
 import sys
@@ -435,6 +437,415 @@ def check_sdc(mode, path, pins, clocks, faults):
             faults.append(f"SDC {mode}: {name} has no {command}")
 
 
+# Scan chains of the netlist against their description
+
+def boolean(expression):
+    """Liberty function as a predicate of a dict of pin values."""
+    tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[01!'*&+|^()]", expression)
+    if "".join(tokens) != re.sub(r"\s+", "", expression):
+        raise ViewError(f"Liberty function {expression!r} not understood")
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def either():
+        terms = [exclusive()]
+        while peek() in ("+", "|"):
+            take()
+            terms.append(exclusive())
+        return lambda env: any(term(env) for term in terms)
+
+    def exclusive():
+        first = product()
+        while peek() == "^":
+            take()
+            second, previous = product(), first
+            first = lambda env, a=previous, b=second: a(env) != b(env)
+        return first
+
+    def product():
+        factors = [unary()]
+        while peek() is not None and peek() not in ("+", "|", "^", ")"):
+            if peek() in ("*", "&"):
+                take()
+            factors.append(unary())
+        return lambda env: all(factor(env) for factor in factors)
+
+    def unary():
+        if peek() == "!":
+            take()
+            inner = unary()
+            return lambda env: not inner(env)
+        token = take()
+        if token == "(":
+            inner = either()
+            if take() != ")":
+                raise ViewError(f"Liberty function {expression!r}: unbalanced brackets")
+        elif token in ("0", "1"):
+            inner = lambda env, value=token == "1": value
+        elif re.match(r"[A-Za-z_]", token):
+            inner = lambda env, name=token: env[name]
+        else:
+            raise ViewError(f"Liberty function {expression!r}: unexpected {token!r}")
+        while peek() == "'":
+            take()
+            inner = lambda env, a=inner: not a(env)
+        return inner
+
+    result = either()
+    if position != len(tokens):
+        raise ViewError(f"Liberty function {expression!r} not understood")
+    return result
+
+
+def liberty_cells(paths):
+    """Cells of the kit's Liberty files: name -> {pins, functions, flop, clock gate}."""
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        try:
+            with opener(path, "rt") as handle:
+                lines = handle.readlines()
+        except OSError as error:
+            raise ViewError(f"{path}: {error.strerror or error}")
+        depth = 0
+        cell = pin = None
+        for line in lines:
+            code = re.sub(r'"[^"]*"', '""', line)
+            found = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+            if found and depth == 1:
+                cell = cells.setdefault(found.group(1), {"inputs": set(), "outputs": {}, "clocks": set()})
+            found = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if found and cell is not None and depth == 2:
+                pin = found.group(1)
+            found = re.match(r"\s*ff\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?\s*\)", line)
+            if found and cell is not None and depth == 2:
+                cell["ff"] = found.groups()
+            found = re.match(r'\s*(direction|function|next_state|clocked_on|clock)\s*:\s*"?([^";]*)"?\s*;', line)
+            if found and cell is not None and depth == 3:
+                key, value = found.groups()
+                if key == "direction" and pin is not None:
+                    if value == "input":
+                        cell["inputs"].add(pin)
+                    elif value == "output":
+                        cell["outputs"].setdefault(pin, None)
+                elif key == "function" and pin is not None and pin in cell["outputs"]:
+                    cell["outputs"][pin] = value
+                elif key == "clock" and value == "true" and pin is not None:
+                    cell["clocks"].add(pin)
+                elif key in ("next_state", "clocked_on") and "ff" in cell:
+                    cell[key] = value
+            if "clock_gating_integrated_cell" in line and cell is not None:
+                cell["clock_gate"] = True
+            depth += code.count("{") - code.count("}")
+            if depth <= 2:
+                pin = None
+            if depth <= 1:
+                cell = None
+        if depth != 0:
+            raise ViewError(f"{path}: unbalanced braces")
+    if not cells:
+        raise ViewError("no Liberty cells read")
+    for cell in cells.values():
+        # Buffers and inverters: one input, one output that follows it
+        if len(cell["inputs"]) == 1 and len(cell["outputs"]) == 1 and not cell.get("ff"):
+            (source,), ((output, function),) = cell["inputs"], cell["outputs"].items()
+            if function:
+                logic = boolean(function)
+                values = [logic({source: value}) for value in (False, True)]
+                if values in ([False, True], [True, False]):
+                    cell["passes"] = (source, output, values[0])
+    return cells
+
+
+def scan_stage(cell, name):
+    """Clock edge, enable level and inversion of a scan flop, from its Liberty."""
+    if "ff" not in cell or "next_state" not in cell or "clocked_on" not in cell:
+        raise ViewError(f"{name}: no flop in its Liberty")
+    if not {"SI", "SE", "D"} <= cell["inputs"]:
+        raise ViewError(f"{name}: no D, SI and SE pins in its Liberty")
+    state, state_inverted = cell["ff"]
+    outputs = [(pin, function) for pin, function in cell["outputs"].items() if function]
+    if len(outputs) != 1:
+        raise ViewError(f"{name}: {len(outputs)} outputs with a function")
+    output, function = outputs[0]
+    next_state = boolean(cell["next_state"])
+    output_logic = boolean(function)
+    others = sorted(cell["inputs"] - {"SI", "SE", "D"} - cell["clocks"])
+    for level in (True, False):
+        inversions = set()
+        for d, si, *rest in itertools.product((False, True), repeat=2 + len(others)):
+            env = {"D": d, "SI": si, "SE": level, **dict(zip(others, rest))}
+            after = next_state(env)
+            value = output_logic({state: after, state_inverted: not after})
+            inversions.add(value != si)
+        if len(inversions) == 1:
+            clock = re.findall(r"[A-Za-z_]\w*", cell["clocked_on"])
+            if len(clock) != 1:
+                raise ViewError(f"{name}: clocked on {cell['clocked_on']!r}, not on one pin")
+            edge = "rise" if boolean(cell["clocked_on"])({clock[0]: True}) else "fall"
+            return output, edge, ("high" if level else "low"), int(inversions.pop())
+    raise ViewError(f"{name}: neither level of SE shifts SI to {output}")
+
+
+def verilog_netlist(path):
+    """Ports and instances of the top module: ({port: direction}, {instance: (cell, {pin: net})}, aliases)."""
+    text = read_text(path)
+    module = re.search(rf"^module {TOP}\b(.*?)^endmodule", text, re.S | re.M)
+    if module is None:
+        raise ViewError(f"{path}: no module {TOP}")
+    tokens = re.findall(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bdhBDH][0-9a-fA-FxzXZ_]+|\d+|[()\[\]:;,.{}=]|\S", module.group(1))
+    statements, current = [], []
+    for token in tokens:
+        if token == ";":
+            statements.append(current)
+            current = []
+        else:
+            current.append(token)
+    if current:
+        raise ViewError(f"{path}: the module ends inside a statement")
+
+    def identifier(token):
+        return token[1:] if token.startswith("\\") else token
+
+    def net_name(parts):
+        if len(parts) == 1:
+            return identifier(parts[0])
+        if len(parts) == 4 and parts[1] == "[" and parts[3] == "]" and parts[2].isdigit():
+            return f"{identifier(parts[0])}[{parts[2]}]"
+        raise ViewError(f"{path}: net {' '.join(parts)[:80]} not understood")
+
+    ports, instances, aliases = {}, {}, {}
+    for statement in statements[1:]:
+        keyword = statement[0]
+        if keyword in ("input", "output", "inout", "wire"):
+            width = None
+            names = statement[1:]
+            if names[0] == "[":
+                width = (int(names[1]), int(names[3]))
+                names = names[5:]
+            if keyword == "wire":
+                continue
+            for name in (identifier(token) for token in names if token != ","):
+                if width is None:
+                    ports[name] = keyword
+                else:
+                    for bit in range(min(width), max(width) + 1):
+                        ports[f"{name}[{bit}]"] = keyword
+        elif keyword == "assign":
+            equals = statement.index("=")
+            aliases[net_name(statement[1:equals])] = net_name(statement[equals + 1:])
+        else:
+            cell, name = statement[0], identifier(statement[1])
+            body = statement[2:]
+            if body[0] != "(" or body[-1] != ")":
+                raise ViewError(f"{path}: instance {name} not understood")
+            connections = {}
+            items = body[1:-1]
+            i = 0
+            while i < len(items):
+                if items[i] == ",":
+                    i += 1
+                    continue
+                if items[i] != "." or items[i + 2] != "(":
+                    raise ViewError(f"{path}: connection of {name} not understood")
+                pin = items[i + 1]
+                close = items.index(")", i + 3)
+                if close > i + 3 and items[i + 3] == "{":
+                    if items[close - 1] != "}":
+                        raise ViewError(f"{path}: connection {pin} of {name} not understood")
+                    bits, part = [], []
+                    for token in items[i + 4:close - 1] + [","]:
+                        if token == ",":
+                            bits.append(net_name(part))
+                            part = []
+                        else:
+                            part.append(token)
+                    connections[pin] = tuple(bits)
+                elif close > i + 3:
+                    connections[pin] = net_name(items[i + 3:close])
+                i = close + 1
+            instances[name] = (cell, connections)
+    return ports, instances, aliases
+
+
+def netlist_chains(path, cells, scan_ports):
+    """Chains of the netlist, traced from each bit of the scan input bus."""
+    ports, instances, aliases = verilog_netlist(path)
+
+    def resolve(net):
+        seen = set()
+        while net in aliases and net not in seen:
+            seen.add(net)
+            net = aliases[net]
+        return net
+
+    loads, drivers = {}, {}
+    for port, direction in ports.items():
+        if direction == "input":
+            drivers[resolve(port)] = ("port", port)
+        else:
+            loads.setdefault(resolve(port), []).append(("port", port))
+    for name, (cell_name, connections) in instances.items():
+        cell = cells.get(cell_name)
+        if cell is None:
+            continue
+        for pin, net in connections.items():
+            if isinstance(net, tuple):
+                raise ViewError(f"netlist: {name} ({cell_name}) has a bus on {pin}")
+            net = resolve(net)
+            if pin in cell["inputs"]:
+                loads.setdefault(net, []).append((name, pin))
+            elif pin in cell["outputs"]:
+                drivers[net] = (name, pin)
+
+    stages = {}
+    for name, (cell_name, connections) in instances.items():
+        if "SI" in connections:
+            if cell_name not in cells:
+                raise ViewError(f"netlist: scan flop {name} is a {cell_name}, which the Liberty files lack")
+            stages[name] = scan_stage(cells[cell_name], cell_name)
+
+    def bus(name):
+        return re.sub(r"\[\d+\]$", "", name)
+
+    def scan_loads(net):
+        found, queue, seen = [], [(net, 0)], set()
+        while queue:
+            net, parity = queue.pop(0)
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in loads.get(net, []):
+                if instance == "port":
+                    if bus(pin) == scan_ports[1]:
+                        found.append(("port", pin, parity))
+                    continue
+                cell_name, connections = instances[instance]
+                passes = cells[cell_name].get("passes")
+                if passes:
+                    queue.append((resolve(connections.get(passes[1])) if passes[1] in connections else None,
+                                  parity + passes[2]))
+                elif pin == "SI":
+                    found.append(("flop", instance, parity))
+        return found
+
+    def source(instance, pin):
+        """Port and inversions behind an input pin."""
+        net, parity = resolve(instances[instance][1].get(pin)), 0
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None:
+                break
+            if driver[0] == "port":
+                return driver[1], parity
+            cell_name, connections = instances[driver[0]]
+            cell = cells[cell_name]
+            if cell.get("passes"):
+                parity += cell["passes"][2]
+                net = resolve(connections.get(cell["passes"][0]))
+            elif cell.get("clock_gate") and len(cell["clocks"]) == 1:
+                net = resolve(connections.get(next(iter(cell["clocks"]))))
+            else:
+                break
+        raise ViewError(f"netlist: no port behind {instance}/{pin}")
+
+    chains, chained, enables = [], set(), set()
+    for port in sorted((p for p, d in ports.items() if d == "input" and bus(p) == scan_ports[0]), key=port_key):
+        step, flops, inversions, clocks = scan_loads(resolve(port)), [], 0, set()
+        while True:
+            if len(step) != 1:
+                raise ViewError(f"netlist: chain from {port} reaches {len(step)} scan inputs or outputs after {len(flops)} flops")
+            kind, item, parity = step[0]
+            inversions += parity
+            if kind == "port":
+                break
+            if item in chained:
+                raise ViewError(f"netlist: chain from {port} meets {item} a second time")
+            chained.add(item)
+            flops.append(item)
+            output, edge, level, inverts = stages[item]
+            inversions += inverts
+            clock, clock_parity = source(item, "CLK")
+            clocks.add((clock, edge if clock_parity % 2 == 0 else {"rise": "fall", "fall": "rise"}[edge]))
+            enable, enable_parity = source(item, "SE")
+            enables.add((enable, level if enable_parity % 2 == 0 else {"high": "low", "low": "high"}[level]))
+            step = scan_loads(resolve(instances[item][1].get(output)))
+        if len(clocks) != 1:
+            raise ViewError(f"netlist: chain from {port} has flops on clocks {sorted(clocks)}")
+        chains.append({"scan_in": port, "scan_out": item, "clock": clocks.pop(), "flops": flops,
+                       "cells": [instances[flop][0] for flop in flops], "inversions": inversions})
+    unchained = sorted(set(stages) - chained)
+    return chains, unchained, enables
+
+
+def port_key(name):
+    found = re.match(r"(.*)\[(\d+)\]$", name)
+    return (found.group(1), int(found.group(2))) if found else (name, -1)
+
+
+def scan_description(path):
+    enable, chains = None, {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if fields[0] == "enable" and len(fields) == 3 and enable is None:
+                enable = (fields[1], fields[2])
+            elif fields[0] == "chain" and len(fields) == 9 and fields[1] not in chains:
+                chains[fields[1]] = {"scan_in": fields[2], "scan_out": fields[3], "clock": (fields[4], fields[5]),
+                                     "length": int(fields[6]), "inversions": int(fields[7]),
+                                     "polarity": fields[8], "order": []}
+            elif fields[0] == "flop" and len(fields) == 5 and fields[1] in chains \
+                    and int(fields[2]) == len(chains[fields[1]]["order"]):
+                chains[fields[1]]["order"].append((fields[3], fields[4]))
+            else:
+                raise ViewError(f"{path}, line {number}: not understood: {line[:80]!r}")
+    if enable is None or not chains:
+        raise ViewError(f"{path}: no enable or no chains")
+    return enable, chains
+
+
+def check_scan(path, netlist, cells, scan_ports, faults):
+    enable, described = scan_description(path)
+    chains, unchained, enables = netlist_chains(netlist, cells, scan_ports)
+    if enables != {enable}:
+        faults.append(f"scan: the description gives enable {enable}, the netlist has {sorted(enables)}")
+    for flop in unchained[:5]:
+        faults.append(f"scan: netlist flop {flop} is on no chain")
+    by_input = {chain["scan_in"]: chain for chain in chains}
+    for index, entry in described.items():
+        chain = by_input.pop(entry["scan_in"], None)
+        label = f"scan chain {index} ({entry['scan_in']})"
+        if chain is None:
+            faults.append(f"{label}: no such chain in the netlist")
+            continue
+        if entry["length"] != len(entry["order"]):
+            faults.append(f"{label}: length {entry['length']}, but {len(entry['order'])} flops listed")
+        if entry["polarity"] != ("inverting" if entry["inversions"] % 2 else "non-inverting"):
+            faults.append(f"{label}: polarity {entry['polarity']} against {entry['inversions']} inversions")
+        for key, netlist_value in (("scan_out", chain["scan_out"]), ("clock", chain["clock"]),
+                                   ("length", len(chain["flops"])), ("inversions", chain["inversions"])):
+            if entry[key] != netlist_value:
+                faults.append(f"{label}: {key} {entry[key]} in the description, {netlist_value} in the netlist")
+        order = list(zip(chain["flops"], chain["cells"]))
+        if entry["order"] != order:
+            first = next((i for i, (a, b) in enumerate(zip(entry["order"], order)) if a != b),
+                         min(len(order), len(entry["order"])))
+            faults.append(f"{label}: flop order differs from the netlist's from position {first}")
+    for port in sorted(by_input, key=port_key):
+        faults.append(f"scan: the netlist's chain from {port} is not described")
+    return chains, enable
+
+
 def digest(path):
     hasher = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -451,6 +862,10 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--supply-layer", required=True, help="layer of the supply straps and pins")
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--scan", required=True, help="scan chain description")
+    parser.add_argument("--scan-ports", nargs=2, metavar=("INPUT_BUS", "OUTPUT_BUS"), required=True)
+    parser.add_argument("--cell-liberty", nargs="+", required=True,
+                        help="the kit's Liberty files of the buffers, inverters and flops")
     parser.add_argument("--spef", required=True)
     parser.add_argument("--liberty", nargs="+", metavar="CORNER=FILE", required=True,
                         help="slowest corner first, fastest last")
@@ -470,6 +885,11 @@ def main():
         for net, (use, boxes) in sorted(straps.items()):
             print(f"LEF: {net} ({use}) against {len(boxes)} straps of the DEF on {args.supply_layer}")
         print(f"LEF: {args.supply_layer} obstruction in {pieces} pieces")
+        chains, enable = check_scan(args.scan, args.netlist, liberty_cells(args.cell_liberty), args.scan_ports, faults)
+        print(f"scan: enable {enable[0]}, active {enable[1]}")
+        for chain in chains:
+            print(f"scan: {chain['scan_in']} to {chain['scan_out']}, {' '.join(chain['clock'])}, "
+                  f"{len(chain['flops'])} flops, {chain['inversions']} inversions in the netlist")
         if digest(args.gds[0]) != digest(args.gds[1]):
             faults.append("GDS: differs from the signed-off one")
         check_netlist(args.netlist, pins, faults)
@@ -490,7 +910,7 @@ def main():
         for item in args.sdc:
             mode, path = item.split("=", 1)
             check_sdc(mode, path, pins, args.clocks, faults)
-    except (ViewError, OSError, AttributeError, ValueError, IndexError) as error:
+    except (ViewError, OSError, AttributeError, ValueError, IndexError, KeyError, TypeError) as error:
         faults.append(f"can't check: {error}")
 
     for fault in faults:

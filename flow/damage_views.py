@@ -62,6 +62,34 @@ def main():
             strap = re.search(r"^  PIN \S+\n    DIRECTION INOUT ;\n    USE POWER ;\n.*?(RECT .*? ;)", handle.read(),
                               re.S | re.M).group(1)
         edit(path, r"(^  OBS\n(?:.*\n)*?    LAYER M9 ;\n)", rf"\1     {strap}\n", re.M)
+    elif fault in ("scan_order", "scan_short"):
+        path = own_copy(folder, "goshawk_mfb_scan.tsv")
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+        flops = [i for i, line in enumerate(lines) if line.startswith("flop\t")]
+        if fault == "scan_order":
+            # Two flops in the middle of the first chain change places.
+            chain = lines[flops[0]].split("\t")[1]
+            members = [i for i in flops if lines[i].split("\t")[1] == chain]
+            first, second = members[len(members) // 2], members[len(members) // 2 + 1]
+            head_first, head_second = lines[first].split("\t"), lines[second].split("\t")
+            lines[first] = "\t".join(head_first[:3] + head_second[3:])
+            lines[second] = "\t".join(head_second[:3] + head_first[3:])
+        else:
+            # The last chain loses its last flop, with its length, inversions
+            # and polarity made to agree.
+            chain = lines[flops[-1]].split("\t")[1]
+            del lines[flops[-1]]
+            for i, line in enumerate(lines):
+                fields = line.split("\t")
+                if fields[0] == "chain" and fields[1] == chain:
+                    fields[6] = str(int(fields[6]) - 1)
+                    fields[7] = str(int(fields[7]) - 1)
+                    fields[8] = "inverting" if int(fields[7]) % 2 else "non-inverting"
+                    lines[i] = "\t".join(fields)
+        os.remove(path)
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
     elif fault == "sdc_budget":
         edit(own_copy(folder, "goshawk_mfb_func.sdc"), r"^set_output_delay .*\[get_ports \{cmd_valid\}\]\n", "", re.M, every=True)
     elif fault == "spef_missing":

@@ -9,7 +9,8 @@ VIEWS_MODES := func shift
 VIEWS_LIBERTY := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/goshawk_mfb_%.lib)
 VIEWS_SDC := $(VIEWS_MODES:%=$(VIEWS_DIR)/goshawk_mfb_%.sdc)
 VIEWS_LAYOUT := $(VIEWS_DIR)/goshawk_mfb.lef $(VIEWS_DIR)/goshawk_mfb.v $(VIEWS_DIR)/goshawk_mfb.spef
-VIEWS_FILES := $(VIEWS_DIR)/goshawk_mfb.gds $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(VIEWS_SDC)
+VIEWS_SCAN := $(VIEWS_DIR)/goshawk_mfb_scan.tsv
+VIEWS_FILES := $(VIEWS_DIR)/goshawk_mfb.gds $(VIEWS_LAYOUT) $(VIEWS_SCAN) $(VIEWS_LIBERTY) $(VIEWS_SDC)
 VIEWS_ENV = DATABASE=$(abspath $(VIEWS_DB)) FLOW_HOME=$(FLOW_HOME)
 VIEWS_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
@@ -34,6 +35,14 @@ $(VIEWS_LAYOUT) &: $(FINAL_GDS) flow/views_layout.tcl
 	    $(VIEWS_SCRIPT) flow/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/layout.log; exit 1; }
 
+# Scan chains, traced from the scan input bus to the scan output bus
+VIEWS_SCAN_PORTS := scan_in scan_out
+$(VIEWS_SCAN): $(FINAL_GDS) flow/views_scan.tcl flow/libraries.tcl
+	mkdir -p $(VIEWS_WORK)
+	$(VIEWS_ENV) SCAN_CHAINS=$(abspath $@) SCAN_INPUT=$(word 1,$(VIEWS_SCAN_PORTS)) SCAN_OUTPUT=$(word 2,$(VIEWS_SCAN_PORTS)) \
+	    $(VIEWS_SCRIPT) flow/views_scan.tcl > $(VIEWS_WORK)/scan.log 2>&1 \
+	    || { rm -f $@; tail -20 $(VIEWS_WORK)/scan.log; exit 1; }
+
 # The timing models' constraints: the layout's, with scan_en left free so
 # that the scan ports keep their arcs, and without the driving cells
 $(VIEWS_WORK)/constraints/flow.sdc: constraints/flow.sdc constraints/interface.sdc
@@ -54,11 +63,15 @@ $(VIEWS_DIR)/goshawk_mfb_%.sdc: constraints/%.sdc constraints/interface.sdc $(VI
 	    $(VIEWS_SCRIPT) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
 
-# Each view against the final DEF. Words: the folder of the views
+# Each view against the final DEF, and the scan description against the
+# netlist. Words: the folder of the views
+VIEWS_CELL_LIBERTY := $(foreach vt,LVT SLVT,$(VIEWS_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(VIEWS_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 views_check = python3 flow/check_views.py --def $(FINAL_DEF) \
     --gds $(FINAL_GDS) $(1)/goshawk_mfb.gds \
     --lef $(1)/goshawk_mfb.lef --tech-lef $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef --supply-layer M9 \
     --netlist $(1)/goshawk_mfb.v --spef $(1)/goshawk_mfb.spef \
+    --scan $(1)/goshawk_mfb_scan.tsv --scan-ports $(VIEWS_SCAN_PORTS) --cell-liberty $(VIEWS_CELL_LIBERTY) \
     --liberty $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(1)/goshawk_mfb_$(corner).lib) \
     --sdc $(foreach mode,$(VIEWS_MODES),$(mode)=$(1)/goshawk_mfb_$(mode).sdc) \
     --clocks clk ring_clk --no-hold $(VIEWS_NO_HOLD)
@@ -74,7 +87,7 @@ views-check:
 # The check on damaged copies of the views, each of which it must fail
 VIEWS_FAULT_DIR := $(VIEWS_WORK)/faults
 VIEWS_FAULTS := gds_other lef_size lef_pin lef_supply_pins lef_strap_covered liberty_direction liberty_hold liberty_corners \
-    netlist_supply sdc_budget spef_missing
+    netlist_supply sdc_budget spef_missing scan_order scan_short
 views-check-faults: $(VIEWS_FILES)
 	status=0; \
 	for fault in $(VIEWS_FAULTS); do \
