@@ -11,7 +11,9 @@ document.
 
 Unless a row says otherwise, layout figures are from the final layout L22,
 view figures from ``make views`` on L22's final database, and power and drop
-figures from the whole sign-off run on L22.
+figures from the whole sign-off run on L22. The supply pin and scan chain
+figures are from ``make views`` on the layout rebuilt from commit bea1752,
+which holds L22's sources. Its timing models give L22's figures below.
 
 Views
 -----
@@ -27,12 +29,15 @@ of them against the final DEF. They land in build/views/.
    * - ``goshawk_mfb.gds``
      - the signed-off layout, copied unchanged
    * - ``goshawk_mfb.lef``
-     - abstract: size, pins, supply pins and obstructions
+     - abstract: size, signal pins, supply pins on the M9 straps and
+       obstructions
    * - ``goshawk_mfb_SS.lib``, ``goshawk_mfb_TT.lib``, ``goshawk_mfb_FF.lib``
      - timing models, one for each corner
    * - ``goshawk_mfb.v``
      - netlist with the scan chains, without supply connections and
        without taps, fill and decap cells
+   * - ``goshawk_mfb_scan.tsv``
+     - the scan chains: ports, clock, length, flop order and inversion
    * - ``goshawk_mfb.spef``
      - parasitics of the routed block
    * - ``goshawk_mfb_func.sdc``, ``goshawk_mfb_shift.sdc``
@@ -50,12 +55,17 @@ every corner. The constraint files are the block's own mode constraints as
 the timer reads them on the routed block. The budgets' reference register is
 named in them, so they apply to the netlist and SPEF above in a flat run.
 
-``make views`` fails if a view disagrees with the DEF. It checks that the
-LEF's size and every pin's direction, layer and shape equal the DEF's, that
-every model has every port with its direction, both clock pins, setup and
-hold arcs on the inputs and clock-to-output arcs on the outputs, and that the
-models order by corner. ``make views-check-faults`` runs that check on nine
-damaged copies of the views, each of which it must fail.
+``make views`` fails if a view disagrees with the DEF or the netlist. It
+checks that the LEF's size and every pin's direction, layer and shape equal
+the DEF's, and that every M9 supply wire of the DEF is a pin shape of its own
+net in the LEF and every supply pin shape is such a wire. The M9 obstruction
+must keep the kit's spacing from every supply pin and cover the rest of M9,
+and M1 to M8 must be blocked whole. Every model must have every port with its
+direction, both clock pins, setup and hold arcs on the inputs and
+clock-to-output arcs on the outputs, and the models must order by corner.
+The scan chains are traced again in the netlist and must match the
+description (see Scan). ``make views-check-faults`` runs that check on
+thirteen damaged copies of the views, each of which it must fail.
 
 .. list-table:: ``cmd_data[0]`` clock-to-output in the models, late rise at
    the smallest load (``make views`` on L22)
@@ -100,14 +110,32 @@ the supply mesh.
 
 Bit ``i`` of ``res_data`` on the west edge and bit ``i`` of ``cmd_data`` on
 the east edge sit at the same height. The LEF obstructs every layer from M1
-to M9 over the whole macro. The pin shapes, the M9 straps among them, lie
-inside those obstructions.
+to M8 over the whole macro, and the signal pins lie inside those
+obstructions. On M9 the obstruction is cut back from every supply strap by
+1.0 um, the kit's M9 spacing for a wire wider than 1 um along a parallel run
+of more than 1.8 um, so the straps are open to the chip's grid. The script
+takes that spacing from the technology for each strap's width and length.
+The 1.6 um between the ``VSS`` and ``VDD`` straps of a pair stays open,
+because no M9 wire with a parallel run of more than 1.8 um fits there. The M9 obstruction is 34
+rectangles.
 
 Supply
 ------
 
 The supply pins are the M9 straps of the block's mesh, 1.6 um wide and running
-north to south from y = 2.151 um to 151.749 um. Each net has eleven.
+north to south from y = 2.151 um to 151.749 um. Each net has eleven, at a
+pitch of 21.6 um. The LEF gives them as the pins ``VDD`` (``USE POWER``) and
+``VSS`` (``USE GROUND``), both ``DIRECTION INOUT``, written from the M9
+special wires of the final database::
+
+    PIN VDD
+      DIRECTION INOUT ;
+      USE POWER ;
+      PORT
+        LAYER M9 ;
+          RECT  222.56 2.151 224.16 151.749 ;
+          RECT  200.96 2.151 202.56 151.749 ;
+          ...
 
 .. list-table::
    :header-rows: 1
@@ -252,22 +280,65 @@ The block has eight scan chains, stitched by location after placement. Chains
 ``scan_in[k]`` to ``scan_out[k]``. ``scan_en`` is static: 0 in the functional
 mode and 1 while shifting, and both clocks run at 10 ns while it is high.
 
-.. list-table:: Chain lengths, from the chain order of L22
+.. list-table:: Chains in ``goshawk_mfb_scan.tsv``, rebuilt from bea1752
    :header-rows: 1
 
    * - chains
      - clock
      - flops each
+     - inversions
+     - data at ``scan_out``
    * - 0 to 6
-     - ``clk``
+     - ``clk``, rising edge
      - 870
+     - 870 to 988
+     - as entered
    * - 7
-     - ``ring_clk``
+     - ``ring_clk``, rising edge
      - 153
+     - 153
+     - inverted
 
-The scan flops have only an inverted output, so every stage inverts. A bit
-that passes a chain of ``n`` flops comes out inverted ``n`` times: unchanged
-through chains 0 to 6, inverted through chain 7.
+The scan flops have only an inverted output, so every stage inverts. Hold
+repair also put pairs of inverters between some flops, which leave the
+polarity as it is. A bit that passes a chain of ``n`` flops therefore comes
+out inverted when ``n`` is odd: unchanged through chains 0 to 6, inverted
+through chain 7.
+
+The chain description ``goshawk_mfb_scan.tsv`` is traced in the final
+database by ``make views``. It starts at each bit of ``scan_in``, follows the
+scan flops' SI pins through buffers and inverters, and ends at the bit of
+``scan_out`` that the last flop reaches. Each chain's clock is traced from
+the flops' clock pins back through the tree and clock gates to a port. The
+file is a tab-separated table. Lines starting with ``#`` are comments, and
+the first field names the kind of line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - fields after the kind
+   * - ``enable``
+     - scan enable port, level at which the flops shift (``high``)
+   * - ``chain``
+     - chain number, scan input port, scan output port, clock port, active
+       edge at that port, number of flops, number of inversions between the
+       ports, net polarity (``inverting`` or ``non-inverting``)
+   * - ``flop``
+     - chain number, position (0 next to the scan input), instance name as
+       in the netlist without the Verilog escape, cell
+
+For example::
+
+    enable  scan_en     high
+    chain   7           scan_in[7]  scan_out[7]  ring_clk  rise  153  153  inverting
+    flop    0           0           u_input.residual_e1_q[0]$_SDFFE_PP0P_  SDFHx1_ASAP7_75t_L
+
+``make views`` traces the chains again in the hand-off netlist, with the
+buffers, inverters, clock gates and the scan flop's function read from the
+kit's Liberty, and fails unless every chain's ports, clock, length, flop
+order and inversions, and the enable port and level, match the description,
+and every scan flop of the netlist is on a chain.
 
 What the chip provides
 ----------------------
@@ -298,3 +369,13 @@ abstract, so the macros' insides are missing from it.
 
 One set of extraction rules serves every corner, so the SPEF and the models'
 wire delays are the same at SS, TT and FF.
+
+The 1.6 um gap between the two straps of a pair is not obstructed. The kit's
+M9 spacing leaves room there only for pieces shorter than 1.8 um, and with M8
+blocked below they could reach no other layer than ``Pad``.
+
+The LEF reads back into OpenROAD with both supply pins and their eleven
+shapes each. No chip-level grid or route has been built on it. In a trial,
+pdngen connected a grid on ``Pad`` to the straps whether or not the
+obstruction covered them, so that trial proves nothing about the
+obstruction.
