@@ -24,7 +24,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.mk flow/plan.tcl flow/pins.tcl flow/scan_swap.tcl \
     flow/macros.tcl flow/pdn.tcl flow/slices.tcl constraints/flow.sdc constraints/interface.sdc
 PLACE_SCRIPTS := flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl
+CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl
 ROUTE_SCRIPTS := flow/pre_global_route.tcl
 
 .PHONY: synth outline floorplan place cts ci-flow equivalence early floorplan-check check-slices ci-checks floorplan-picture \

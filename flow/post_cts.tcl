@@ -192,6 +192,10 @@ close $sram_file
 if {$hung != 7} {
     error "$hung SRAM clock pins hung, not 7"
 }
+
+# Scan chains by clock leaf, with a delay cell where a link still misses hold
+source [file join [file dirname [info script]] scan_order.tcl]
+
 global_connect
 detailed_placement
 
