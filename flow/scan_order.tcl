@@ -201,15 +201,24 @@ close $chain_file
 # of repair.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# A link from one leaf to another is held to 10 ps more. The skew between two
+# branches of the tree moved by up to 10 ps at FF from the placement estimate
+# to sign-off's extraction (L41), while a link on one leaf kept within 3 ps.
+set leaf_change_margin 10.0
 estimate_parasitics -placement
 
 set delayed {}
 foreach chain [lsort -integer [array names ordered]] {
+    set previous ""
     set position 0
     foreach flop $ordered($chain) {
-        if {$position > 0} {
+        if {$previous ne ""} {
             set scan_input [$flop findITerm SI]
             set aim $hold_margin
+            if {[[$flop findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
+                set aim [expr {$hold_margin + $leaf_change_margin}]
+            }
             if {[get_property [sta::db_to_sta_pin $scan_input] slack_min] < $aim} {
                 set cell [odb::dbInst_create $block [$db findMaster [lindex $delay_cells 0]] "scan_delay_${chain}_$position"]
                 set net [odb::dbNet_create $block "scan_link_${chain}_$position"]
@@ -223,6 +232,7 @@ foreach chain [lsort -integer [array names ordered]] {
                 lappend delayed [list $cell $scan_input $aim]
             }
         }
+        set previous $flop
         incr position
     }
 }
