@@ -202,9 +202,10 @@ close $chain_file
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# A link from one leaf to another is held to 10 ps more. The skew between two
-# branches of the tree moved by up to 10 ps at FF from the placement estimate
-# to sign-off's extraction (L41), while a link on one leaf kept within 3 ps.
+# A link from one leaf to another is held to 10 ps more. From the placement
+# estimate to sign-off's extraction at FF, the skew between two branches of
+# the tree moved by up to 10 ps (L41), while 99% of the links on one leaf lost
+# 3.2 ps at most.
 set leaf_change_margin 10.0
 estimate_parasitics -placement
 
