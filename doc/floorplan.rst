@@ -408,9 +408,112 @@ it starts and ends at the south edge where its ports are. Chain 7 holds the
 other in a chain, first stage first, so the first stage feeds only its second
 stage and no chain ends on it. Each ``scan_in`` port drives its chain through
 a buffer, and the last flop of a chain takes over the tie that held its
-``scan_out`` low in the RTL. The order is written to ``scan_chains.tsv`` in
-the flow's results. ``scan_en`` reaches every scan flop and clock gate
-through a buffer tree that placement builds.
+``scan_out`` low in the RTL. ``scan_en`` reaches every scan flop and clock
+gate through a buffer tree that placement builds.
+
+Once the clock tree is built, the chains are ordered again
+(``flow/scan_order.tcl``, run by the hook after the tree and ahead of timing
+repair). Each chain is traced from its ``scan_in`` port, and its flops are
+grouped by the leaf net of the tree that clocks them. The groups follow each
+other in the order of their mean place in the stitched chain, so the chain
+still runs along its strip, and within a group the chain goes on to the
+nearest flop that is left. A synchronizer's two stages move as one. A chain
+keeps its flops, its length and its port buffer, and the ``scan_out`` load
+moves to its new last flop. The final order replaces the stitched one in
+``scan_chains.tsv`` in the flow's results, which the scan shift run and the
+floorplan check read. In L42, 5,884 of the 6,235 links from one flop to the
+next share a leaf, against 2,686 in the stitched order.
+
+A shift link is a wire from QN of one flop to SI of the next, so its hold
+slack at FF is the launch flop's clock-to-QN less the hold time of SI, the
+hold uncertainty and the skew between the two clock pins. Between two leaves
+the skew includes the on-chip variation of every tree buffer below the point
+where the branches part, which pessimism removal does not give back. Repair
+holds every path to 20 ps (``HOLD_SLACK_MARGIN``). For a lightly loaded link
+on one leaf that leaves no room:
+
+.. list-table:: Hold of ``u_input.res_data_q[0]`` to ``res_data_q[1]``, FF, 5% derates (L40, after the tree, before repair)
+   :header-rows: 1
+
+   * - term
+     - ps
+   * - clock to QN of the launching ``SDFHx1``
+     - 30.9
+   * - wire to SI
+     - 0.0
+   * - hold time of SI (library)
+     - -6.0
+   * - hold uncertainty
+     - -8.0
+   * - skew after pessimism removal (16.1 ps removed)
+     - -0.2
+   * - slack
+     - 16.7
+   * - short of the 20 ps margin
+     - 3.3
+
+Such a link needs a delay cell even with no skew, and at the 20 ps margin
+one cell per link is the least that can be done for it. Of the 6,235 links
+of L40, 3,488 missed the margin even at zero skew (by 3.1 ps at the median
+and 12.1 ps at most), and 1,124 more missed it only because of the skew
+between two leaves.
+
+After the new order, each link still short of the margin gets one delay cell,
+the smallest of the kit's hold buffers ``HB1xp67`` to ``HB4xp67`` (LVT) whose
+delay covers it. The flow's dont-use list bars these cells (``*xp*``), so the
+script places them itself and repair never picks them. A link between two
+leaves is sized for 30 ps, because its skew moved by up to 10 ps at FF from
+the placement estimate to sign-off's extraction (L41), while 99% of the links
+on one leaf lost 3.2 ps at most. Repair then covers the rest, mostly links whose launching flop it swaps
+to SLVT for setup.
+
+.. list-table:: Candidate delay cells, LVT at FF (15 ps input slew, 1 fF load)
+   :header-rows: 1
+
+   * - cell
+     - delay (ps)
+     - area (um2)
+     - leakage at FF / TT (nW)
+   * - ``HB1xp67``
+     - 14.6
+     - 0.058
+     - 274 / 503
+   * - ``BUFx2`` (repair's choice)
+     - 12.8
+     - 0.073
+     - 732 / 1,342
+   * - ``HB2xp67``
+     - 21.6
+     - 0.073
+     - 212 / 391
+   * - ``HB3xp67``
+     - 28.8
+     - 0.087
+     - 202 / 370
+   * - ``HB4xp67``
+     - 36.8
+     - 0.102
+     - 199 / 362
+
+.. list-table:: Hold cells of the routed block
+   :header-rows: 1
+
+   * - figure
+     - L40 (stitched order, repair alone)
+     - L42 (ordered by leaf, delay cells)
+   * - hold buffers of repair after the tree / at global routing
+     - 5,609 / 152
+     - 225 / 98
+   * - delay cells
+     - none
+     - 3,812 (3,602 ``HB1xp67``, 121 ``HB2xp67``, 68 ``HB3xp67``,
+       21 ``HB4xp67``)
+   * - area of the hold cells in the final database
+     - 449.7 um2
+     - 252.7 um2
+   * - sign-off hold at FF
+     - +17.4 ps
+     - +17.7 ps
 
 Layout results
 --------------
