@@ -207,7 +207,9 @@ The standard-cell area is the final report's (``6_report``), with the 4,808
 taps. Leakage is the sum over the standard cells of ``report_power`` on the
 final database and its SPEF, at SS as the final report has it and at TT with
 the TT libraries loaded instead. The L40 sign-off figures come from a copy of
-the commit's tree whose final database equals L40's byte for byte.
+the commit's tree whose final database equals L40's byte for byte. A rebuild
+of L42 from the tree at commit 032960f gave its final DEF again byte for
+byte.
 
 On L42 the scan shift simulation (``make scan-shift`` on ``6_final.odb``)
 flushes all eight chains at their recorded lengths, fails chain 3 when one of
