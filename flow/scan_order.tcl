@@ -25,6 +25,25 @@ proc scan_load {net} {
     return $loads
 }
 
+# Placement repair can buffer a flop's output, the next scan input among
+# its loads, so the links are also followed through buffers.
+proc scan_load_behind {net {depth 0}} {
+    set loads [scan_load $net]
+    if {$depth >= 4} {
+        return $loads
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"
+                && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set output [[[$iterm getInst] findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend loads {*}[scan_load_behind $output [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $loads
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -47,7 +66,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set net [[$buffer findITerm Y] getNet]
     }
     set stitched($chain) {}
-    while {[llength [set loads [scan_load $net]]]} {
+    while {[llength [set loads [scan_load_behind $net]]]} {
         if {[llength $loads] > 1 || [llength $stitched($chain)] > $scan_flops} {
             error "scan chain $chain forks or loops at [$net getName]"
         }
@@ -160,8 +179,16 @@ foreach chain [lsort -integer [array names stitched]] {
     }
 
     # Rewiring
+    # A buffer that served only a scan input is left without loads and goes.
+    set emptied {}
     foreach flop $flops {
+        set link_net [[$flop findITerm SI] getNet]
         [$flop findITerm SI] disconnect
+        foreach iterm [$link_net getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend emptied [$iterm getInst]
+            }
+        }
     }
     set previous_net $input_net
     foreach flop $order {
@@ -175,6 +202,13 @@ foreach chain [lsort -integer [array names stitched]] {
     }
     if {[string match *sync_first_q* [$new_last getName]]} {
         error "scan chain $chain would end on a synchronizer's first stage"
+    }
+    foreach buffer [lsort -unique $emptied] {
+        set output [[$buffer findITerm Y] getNet]
+        if {[llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+        }
     }
 
     set position 0
