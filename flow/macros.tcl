@@ -99,6 +99,11 @@ proc thin_area {x0 y0 x1 y1 density} {
     $blockage setMaxDensity $density
 }
 set mouth_density 40.0
-thin_area [expr {$channel_left - 5.0}] [expr {$history_bottom - 16.0}] [expr {$channel_right + 5.0}] $history_bottom $mouth_density
+# The first area reaches 10 um past the history channel on either side, for
+# the wires that turn at the mouth's corners.
+thin_area [expr {$channel_left - 10.0}] [expr {$history_bottom - 16.0}] [expr {$channel_right + 10.0}] $history_bottom $mouth_density
 lassign [box_um $macro(u_taps)] taps_left taps_bottom
 thin_area [expr {$channel_right + 30.0}] $plan::core_y0 [expr {$taps_left + 2.0}] $taps_bottom $mouth_density
+# The cells kept out of the second area piled up at its west edge, which
+# takes 50% for 4 um.
+thin_area [expr {$channel_right + 26.0}] $plan::core_y0 [expr {$channel_right + 30.0}] $taps_bottom 50.0

@@ -94,19 +94,72 @@ proc free_x {y x width} {
     return $x
 }
 
+# M5 strap pairs of the grid
+# The rails' via stacks under each pair take M2 to M4 tracks in every row.
+# Where the band is full, global routing overflowed on these columns, and
+# moving the straps moved the overflow with them (runs L29 to L31). No slice
+# column stands under a pair, and the rows under each pair, 0.15 um either
+# side, are kept thin for the placer.
+set strap_pairs {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$plan::block findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5"} {
+                lappend strap_pairs [list [$shape xMin] [$shape xMax]]
+            }
+        }
+    }
+}
+set pairs {}
+foreach strap [lsort -integer -index 0 $strap_pairs] {
+    if {[llength $pairs] && [lindex $strap 0] - [lindex $pairs end 1] < round(0.4 * $plan::dbu)} {
+        lset pairs end 1 [expr {max([lindex $strap 1], [lindex $pairs end 1])}]
+    } else {
+        lappend pairs $strap
+    }
+}
+if {[llength $pairs] < 2} {
+    error "no M5 strap pairs found"
+}
+
+# A column's left edge, moved east until it clears every pair by 0.2 um
+proc clear_of_straps {x width} {
+    upvar pairs pairs
+    set clearance [expr {0.2 * $plan::dbu}]
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach pair $pairs {
+            lassign $pair left right
+            if {$x < $right + $clearance && $x + $width > $left - $clearance} {
+                set x [expr {$right + $clearance}]
+                set moved 1
+            }
+        }
+    }
+    return $x
+}
+
 set slots {}
 set blocks {}
 
 # Place one group of registers in bit-ordered columns from x left, centred
 # in the lane's rows, and fix them
 proc place_columns {registers lane stage left {keep_clear 0}} {
-    upvar rows rows taken taken slots slots column_gap column_gap row_step row_step blocks blocks
+    upvar rows rows taken taken slots slots column_gap column_gap row_step row_step blocks blocks pairs pairs
     set dbu $plan::dbu
     set count [llength $registers]
     set width [expr {[[[lindex $registers 0 2] getMaster] getWidth] / double($dbu)}]
     set columns [expr {int(ceil(double($count) / ($plan::lane_rows / $row_step)))}]
     set height [expr {int(ceil(double($count) / $columns))}]
     set first_row [expr {($plan::lane_rows - $row_step * ($height - 1)) / 2}]
+    set column_x {}
+    set x [expr {$left * $dbu}]
+    for {set column 0} {$column < $columns} {incr column} {
+        set x [clear_of_straps $x [expr {$width * $dbu}]]
+        lappend column_x $x
+        set x [expr {$x + ($width + $column_gap) * $dbu}]
+    }
     set index 0
     foreach entry $registers {
         set inst [lindex $entry 2]
@@ -122,7 +175,7 @@ proc place_columns {registers lane stage left {keep_clear 0}} {
         }
         lassign [dict get $rows $y] row_x row_object
         set site [expr {round($plan::site_width * $dbu)}]
-        set x [expr {($left + $column * ($width + $column_gap)) * $dbu}]
+        set x [lindex $column_x $column]
         set x [expr {$row_x + round(($x - $row_x) / $site) * $site}]
         set x [free_x $y $x [[$inst getMaster] getWidth]]
         if {$x + [[$inst getMaster] getWidth] > [[$row_object getBBox] xMax]} {
@@ -153,7 +206,14 @@ foreach lane {0 1} {
             foreach {centre names} [list $history_mouth {read_history_q read_residual_q} $taps_mouth {read_taps_q}] {
                 set group [lsearch -all -inline -regexp -index 0 $registers "^([join $names |])\$"]
                 set columns [expr {int(ceil(double([llength $group]) / ($plan::lane_rows / $row_step)))}]
-                place_columns $group $lane $stage [expr {$centre - $columns * $width / 2}]
+                # The tap read columns stand in the east half of the mouth, so
+                # that the history read data pass them before the strap pair
+                # at its middle.
+                if {$centre == $taps_mouth} {
+                    place_columns $group $lane $stage $centre
+                } else {
+                    place_columns $group $lane $stage [expr {$centre - $columns * $width / 2}]
+                }
                 incr placed [llength $group]
             }
             if {$placed != [llength $registers]} {
@@ -171,11 +231,40 @@ foreach lane {0 1} {
 # Operand blocks kept clear
 # The read data of both lanes end in the operand columns. Global routing ran
 # short of horizontal tracks inside their blocks, where the placer had filled
-# the gaps between the columns. A soft blockage over each block keeps the
-# placer out and leaves the gaps to repair buffers.
+# the gaps between the columns. A soft blockage over each block holds it to
+# 30%, which leaves the gaps to repair buffers; at 0% the cells that it kept
+# out piled up at its east edge, which takes 50% for 4 um.
 foreach box $blocks {
-    [odb::dbBlockage_create $plan::block {*}$box] setSoft
+    set blockage [odb::dbBlockage_create $plan::block {*}$box]
+    $blockage setSoft
+    $blockage setMaxDensity 30.0
+    lassign $box x0 y0 x1 y1
+    set edge [odb::dbBlockage_create $plan::block $x1 $y0 [expr {$x1 + round(4.0 * $plan::dbu)}] $y1]
+    $edge setSoft
+    $edge setMaxDensity 50.0
 }
+
+# Corner of the tap macro
+# Above lane 1's operand block the band meets the tap macro's lower west
+# corner, where the wires out of the tap channel turn east; the tightest
+# gcells of global routing were there. The rows up to the macro take 40%.
+lassign [lindex $blocks end] x0 - x1 y1
+set taps_bottom [expr {round(($plan::core_y1 - $plan::macro_height(taps) - $plan::macro_halo) * $plan::dbu)}]
+set blockage [odb::dbBlockage_create $plan::block $x0 $y1 [expr {$x1 + round(2.0 * $plan::dbu)}] $taps_bottom]
+$blockage setSoft
+$blockage setMaxDensity 40.0
+
+# Thin rows under the strap pairs
+set band_bottom [expr {round($plan::core_y0 * $plan::dbu)}]
+set band_top [expr {round(($plan::core_y1 - $plan::macro_height(taps) - $plan::macro_halo) * $plan::dbu)}]
+set margin [expr {round(0.15 * $plan::dbu)}]
+foreach pair $pairs {
+    lassign $pair left right
+    set blockage [odb::dbBlockage_create $plan::block [expr {$left - $margin}] $band_bottom [expr {$right + $margin}] $band_top]
+    $blockage setSoft
+    $blockage setMaxDensity 20.0
+}
+puts "slices: rows under [llength $pairs] strap pairs kept at 20%"
 
 set slot_file [file join $::env(RESULTS_DIR) slices.tsv]
 set out [open $slot_file w]
