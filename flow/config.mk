@@ -54,6 +54,10 @@ export POST_CTS_TCL = $(FLOW_SETTINGS)/post_cts.tcl
 # Hold is repaired to 20 ps, which leaves room for routing and for the top
 # level's flat timing, where a block's hold reads a few ps worse.
 export HOLD_SLACK_MARGIN = 20
+# Setup is repaired to 20 ps after the tree: the routed block read 4 to 8 ps
+# below the placement estimate (L64), and the statistics unit's multiplier
+# paths ended at +24 ps in sign-off without the margin.
+export SETUP_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Final report
