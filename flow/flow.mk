@@ -28,7 +28,7 @@ CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl
 ROUTE_SCRIPTS := flow/pre_global_route.tcl
 
 .PHONY: synth outline floorplan place cts ci-flow equivalence early floorplan-check check-slices ci-checks floorplan-picture \
-    global-route route eco final clock-report timing-report layout-picture signoff signoff-timing
+    global-route route eco final clock-report timing-report layout-picture signoff signoff-timing congestion-margin
 
 # Synthesis
 $(NETLIST): $(RTL_FILES) tools/synth.tcl constraints/flow.sdc constraints/interface.sdc $(wildcard design.json)
@@ -204,3 +204,14 @@ floorplan-picture:
 # Picture of the final layout for the documents
 layout-picture: $(FINAL_DEF)
 	python3 flow/picture.py $(FINAL_DEF) doc/layout.png $(FLOW_RESULTS)/slices.tsv
+
+# Global-routing overflow of the placement with the platform's 25% reserve on
+# every layer, the block's congestion margin for the run records
+CONGESTION_MARGIN_DB ?= $(FLOW_RESULTS)/4_cts.odb
+RESERVE ?=
+congestion-margin:
+	mkdir -p $(FLOW_BUILD)/reports
+	DATABASE=$(CONGESTION_MARGIN_DB) RESERVE=$(RESERVE) REPORT=$(abspath $(FLOW_BUILD))/reports/congestion_margin$(RESERVE).rpt \
+	    $(LAYOUT_SCRIPT) flow/congestion_margin.tcl > $(FLOW_BUILD)/reports/congestion_margin$(RESERVE).log 2>&1 \
+	    || { tail -5 $(FLOW_BUILD)/reports/congestion_margin$(RESERVE).log; exit 1; }
+	grep -E 'GRT-9010|GRT-9038' $(FLOW_BUILD)/reports/congestion_margin$(RESERVE).log | tail -1
