@@ -16,9 +16,9 @@ find the macros and registers by their instance names.
 Outline
 -------
 
-The outline is derived from the synthesized netlist at 56% starting
-utilization and a 3:2 core. Every flop is counted at the area of the scan
-flop that replaces it, and the macros at their LEF size.
+The core was derived at the RTL freeze from the synthesized netlist of that
+time at 56% starting utilization and 3:2. Every flop is counted at the area
+of the scan flop that replaces it, and the macros at their LEF size.
 
 .. list-table::
    :header-rows: 1
@@ -35,13 +35,34 @@ flop that replaces it, and the macros at their LEF size.
      - 224.100 um (4,150 sites)
    * - core height, width / 1.5 on an even number of 0.27 um rows
      - 149.580 um (554 rows)
-   * - starting utilization
-     - 55.9%
-   * - die, with 2.16 um (8 rows) around the core for pins
-     - 228.420 x 153.900 um
 
-``make outline`` repeats this from the netlist and writes flow/outline.mk.
-The outline is fixed at RTL freeze, so the flow never remakes it by itself.
+The die is the outline that the chip places, so it is 3:2 too. Its margins
+stay on the grids that the core's corner needs: a pair of rows (0.54 um) at
+the top and bottom, so that the rows and the M2 tracks keep their phase, and
+0.108 um (two sites, three M3 tracks) at the sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - top and bottom margin, the smallest row pair multiple of at least 1.5 um
+     - 3 x 0.54 = 1.620 um
+   * - die height
+     - 149.580 + 2 x 1.620 = 152.820 um
+   * - side margin, nearest 0.108 um multiple to (1.5 x 152.820 - 224.100) / 2
+     - 24 x 0.108 = 2.592 um
+   * - die width
+     - 224.100 + 2 x 2.592 = 229.284 um
+   * - die
+     - 229.284 x 152.820 um (1.5004:1), 35,039.2 um2
+   * - starting utilization of the frozen core by the present netlist
+     - (5,417.4 + 13,214.9) / 33,520.9 = 55.6%
+
+``make outline`` repeats the margins and the utilization from the netlist and
+writes flow/outline.mk. The core is fixed at RTL freeze, so the flow never
+remakes the outline by itself. The floorplan check of CI and the target check
+of the project's own sign-off hold the core and the die to 3:2 within 0.5%.
 
 Macros
 ------
@@ -66,42 +87,42 @@ own channel.
    * - ``u_hist_a0``
      - fakeram7_64x256
      - MY
-     - 2.160, 104.928
-     - 35.410, 151.728
+     - 2.592, 104.400
+     - 35.842, 151.200
    * - ``u_hist_a1``
      - fakeram7_64x256
      - R0
-     - 65.394, 104.928
-     - 98.644, 151.728
+     - 65.826, 104.400
+     - 99.076, 151.200
    * - ``u_hist_b0``
      - fakeram7_64x256
      - MY
-     - 2.160, 57.648
-     - 35.410, 104.448
+     - 2.592, 57.120
+     - 35.842, 103.920
    * - ``u_hist_b1``
      - fakeram7_64x256
      - R0
-     - 65.394, 57.648
-     - 98.644, 104.448
+     - 65.826, 57.120
+     - 99.076, 103.920
    * - ``u_taps``
      - fakeram7_256x256
      - R0
-     - 110.646, 67.728
-     - 143.896, 151.728
+     - 111.078, 67.152
+     - 144.328, 151.152
    * - ``u_acc_lo``
      - fakeram7_256x256
      - R0
-     - 153.900, 67.728
-     - 187.150, 151.728
+     - 154.332, 67.152
+     - 187.582, 151.152
    * - ``u_acc_hi``
      - fakeram_256x128
      - R0
-     - 195.156, 67.728
-     - 211.876, 151.728
+     - 195.588, 67.152
+     - 212.308, 151.152
 
 Macro origins are snapped to the site grid in x and to the 48 nm M4 pitch in
 y, so that the macros' M4 pins sit on routing tracks. That leaves the north
-edges 12 nm below the core edge.
+edges of the tap and accumulator macros 48 nm below the core edge.
 
 The gap between the banks is ten M4 tracks. The lowest pin of a 64x256 macro
 lies 48 nm above its lower edge; with the banks abutted, the wires of that
@@ -151,20 +172,29 @@ router, while repair can still put buffers next to the macro pins.
 
 Below the channels the read data turn east into the band. Two soft
 blockages hold the rows there to 40% density: one 16 um deep under the
-history mouth, 5 um wider than the channel on either side, and one from
-30 um east of the history channel to the tap macro's west edge, over the
-whole height of the band, around the tap read columns. The placer's own
-target is 60%. Without them, global routing overflowed there by 878 tracks
-(L2); with them, by 347 (L4). The final DEF leaves all placement blockages
-out, since DEF has no form for one that is both soft and partial.
+history mouth, 10 um wider than the channel on either side for the wires
+that turn at its corners, and one from 30 um east of the history channel to
+the tap macro's west edge, over the whole height of the band, around the
+tap read columns. The placer's own target is 60%. The cells kept out of the
+second area piled up at its west edge, so the 4 um west of it take 50%.
+Without these areas, global routing overflowed there by 878 tracks (L2);
+with them, by 347 (L4). The final DEF leaves all placement blockages out,
+since DEF has no form for one that is both soft and partial.
+
+The rails reach the M5 straps through a via stack in every row, and each
+stack takes the M2 to M4 tracks of its row across the strap pair's column.
+Where the band is full, global routing overflowed on exactly these columns,
+and moving the straps moved the overflow with them (L30). The rows under
+every strap pair, 0.15 um on either side, take 20% at most, and no slice
+column stands under a pair (runs/l24_outline_and_congestion.rst).
 
 South band and lanes
 --------------------
 
-The band runs below the history block, from the core's south edge at 2.16 um
-to 55.648 um (the history block's lower edge less the 2 um keep-out). Its 198
-rows are split between the lanes: lane 0 takes rows 0 to 98 (2.16 to
-28.89 um) and lane 1 rows 99 to 197 (28.89 to 55.62 um). East of the history
+The band runs below the history block, from the core's south edge at 1.62 um
+to 55.12 um (the history block's lower edge less the 2 um keep-out). Its 198
+rows are split between the lanes: lane 0 takes rows 0 to 98 (1.62 to
+28.35 um) and lane 1 rows 99 to 197 (28.35 to 55.08 um). East of the history
 block the band grows by 9.6 um under the tap and accumulator macros, which
 end higher. The court of the history path (input registers, the column and half
 read selects, write-back delay line) fills the band below the history block, and the
@@ -176,7 +206,9 @@ and fixes them. A stage's registers are sorted by register name and bit index
 and fill its columns from the bottom of a block centred in the lane's rows,
 one register on every other row. The
 columns of one stage stand a cell width apart. Both spacings keep the pins of
-a column from crowding the routing tracks through it.
+a column from crowding the routing tracks through it. A column that would
+stand under an M5 strap pair, or within 0.2 um of one, moves east until it
+clears it, so the columns of a stage are not always evenly spaced.
 
 .. list-table::
    :header-rows: 1
@@ -190,32 +222,33 @@ a column from crowding the routing tracks through it.
      - ``read_history_q`` (112 bits), ``read_residual_q``
      - 128
      - 3
-     - 46.76, centred on the history channel's mouth
+     - 47.20, centred on the history channel's mouth
    * - read, taps
      - ``read_taps_q``
      - 90
      - 2
-     - 102.22, centred on the tap channel's mouth
+     - 105.95, in the east half of the tap channel's mouth, past the
+       strap pair at its middle
    * - operand
      - ``operand_pol_q``, ``operand_taps_q``
      - 170
      - 4
-     - 112.65, at the tap macro's west edge
+     - 113.08, at the tap macro's west edge
    * - product
      - ``product_q``
      - 170
      - 4
-     - 163.77, after 45% of the band east of the operand
+     - 165.35, after 45% of the band east of the operand
    * - tap-sum
      - ``sum_q`` (bits 36:15)
      - 22
      - 1
-     - 197.86, after 75% of it
+     - 198.29, after 75% of it
    * - output
      - ``out_q``
      - 16
      - 1
-     - 222.83, at the east edge
+     - 224.75, at the east edge
 
 The gap between the operand and product columns is the widest, since the
 five 16 x 18 multipliers of each lane sit in it. Bit ``i`` of ``out_q`` is on
@@ -233,8 +266,10 @@ step can have moved it.
 A soft blockage covers each lane's block of operand columns. The read data
 of both lanes end there, and with the gaps between the columns filled by the
 placer, global routing ran short of horizontal tracks across the block (L6,
-20 of its 27 tracks of overflow). The blockage leaves the gaps to repair
-buffers (L19).
+20 of its 27 tracks of overflow). The blockage holds the block to 30%, which
+leaves the gaps to repair buffers (L19, L37). At 0% the cells that it kept
+out piled up at its east edge, so the 4 um east of it take 50%, and the rows
+above lane 1's block, up to the tap macro, take 40% (L60).
 
 Pins
 ----
@@ -518,14 +553,14 @@ to SLVT for setup.
 Layout results
 --------------
 
-These figures are from the final layout (L22), on the RTL with the shared
+These figures are from the final layout (L65), on the RTL with the shared
 history write bus and the shared lane clock gate. Timing is the slow corner
 for setup and both corners for hold; the runs are in runs/.
 
 .. figure:: layout.png
    :width: 100%
 
-   The final layout (L22): SRAMs grey, sliced registers orange, other flops
+   The final layout (L65): SRAMs grey, sliced registers orange, other flops
    dark blue, logic light blue, pins red. Generated from the final DEF by
    ``make layout-picture``.
 
@@ -537,15 +572,15 @@ for setup and both corners for hold; the runs are in runs/.
      - routed, after the ECO (flow's extraction)
      - sign-off (its extraction, SS, TT, FF, both modes)
    * - setup WNS / TNS
-     - +23.2 ps / 0
-     - +26.4 ps / 0
-     - +37.0 ps / 0
+     - +39.8 ps / 0
+     - +43.3 ps / 0
+     - +50.6 ps / 0
    * - hold WNS
      - +20.0 ps
-     - +12.6 ps
-     - +17.4 ps
+     - +18.7 ps
+     - +18.2 ps
    * - global-routing overflow
-     - 6 tracks on 6 gcell edges, each with free tracks
+     - 11 tracks on 11 gcell edges, each with free tracks
      -
      -
    * - detailed-routing markers
@@ -554,32 +589,30 @@ for setup and both corners for hold; the runs are in runs/.
      - router check, DRC and LVS pass
    * - cells (no taps, no fill)
      -
-     - 43,836, 15.9% of them SLVT
+     - 43,316, 21.2% of them SLVT
      -
    * - sliced registers within 2 um of their slots
      - 1,192 of 1,192
      - 1,192 of 1,192
      -
 
-Synthesis gives 35,183 cells with 6,243 registers (in L2, whose netlist the
-later runs keep). Repair after the tree sizes 14,600 cells (10,106 of them to
-SLVT) and puts in 5,609 hold buffers, almost all of them on the shift paths
-from one scan flop to the next; the SRAM inputs, whose clocks run early
-(clocking chapter, SRAM clocks), needed 2 of them in L3. Global routing adds
-152 more on its own wires. The ECO on the routed block finds nothing to
-repair.
+Synthesis gives 35,176 cells with 6,243 registers. Repair after the tree
+aims at 20 ps of setup slack and 20 ps of hold slack. Its setup pass resizes
+14,589 cells (9,821 of them to another threshold). Before it, the scan order
+script puts in 3,825 delay cells on the shift links, almost all HB1xp67 (see
+Scan), and hold repair then adds 308 buffers; global routing adds 82 more on
+its own wires. The ECO on the routed block finds nothing to repair.
 
-On the routed block the worst setup paths are in the statistics unit (+26.3
-ps), the solver (+30.0 ps) and the lanes' products (+37.4 ps,
-``operand_pol_q`` to ``product_q``). The SRAM read paths keep 474.0 ps
-(history) and 621.1 ps (taps), and the address path from the input register to
-the far history macro 105.4 ps, after the 40 ps that the SRAM clocks' advance
-takes from it.
+On the routed block the worst setup paths are the solver's and the
+statistics unit's multipliers (+43.3 ps on the flow's extraction,
+``u_stats.mode_q`` to ``product_slot_q`` at +50.5 ps in sign-off).
 
-Global routing leaves 6 tracks over its derated capacity on 6 gcell edges
-(L22). Its congestion report puts 4 of them on the second tap read column
-(x = 104.3 um, y = 38 to 50 um), one at x = 93.5 um and one at x = 142.5 um.
-Each edge has free tracks, and detailed routing closes with no marker. The
-channel mouths' blockages, 12% of M4 and M6 left to detailed routing in place
-of the platform's 25%, and the blockage over the operand columns took it
-there from 878 tracks; the record is in runs/.
+Global routing leaves 11 tracks over its derated capacity on 11 gcell edges
+(L65): six on the M5 strap column at x = 132.2 um in lane 1's rows, two at
+the corners of the history mouth, and single ones elsewhere. Each edge has
+free tracks, and detailed routing closes with no marker. The channel mouths'
+blockages, 12% of M4 and M6 left to detailed routing in place of the
+platform's 25%, the blockage over the operand columns and the thin rows under
+the strap pairs took it there from 878 tracks (L2), but not to zero. At the
+platform's 25% the same placement is 115 tracks over on 113 edges. The
+records are in runs/.

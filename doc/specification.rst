@@ -11,7 +11,8 @@ batch of frames is complete a Toeplitz solver computes new taps for every mode
 and arms them for the next frame.
 
 The block is one flat hard macro in ASAP7, timed at 943 ps (1.06 GHz) at the SS
-corner. It holds seven SRAM macros and about 50,000 placed cells. The ports,
+corner. It holds seven SRAM macros and about 44,000 placed cells (43,836 in
+run L22, with four statistics multipliers). The ports,
 registers and ring commands are given in the interface specification
 (doc/interface.rst). This document gives the function, the numbers that
 verification needs, the floorplan and the clocking. The bit-exact reference
@@ -510,9 +511,9 @@ Floorplan
 ---------
 
 The RTL is frozen at commit eb7e8ff, with a core of 224.100 x 149.580 um
-(33,520.9 um2) in a die of 228.420 x 153.900 um, from the scan-mapped netlist
-at 56% starting utilization and 3:2. A later RTL change needs a reason from a
-report, a review or a failing test.
+(33,520.9 um2) from the scan-mapped netlist at 56% starting utilization and
+3:2. The die around it is 229.284 x 152.820 um (35,039.2 um2), also 3:2. A
+later RTL change needs a reason from a report, a review or a failing test.
 
 The floorplan chapter, with the derivation of the outline, the macro places,
 the pin sides and the power grid, is doc/floorplan.rst.

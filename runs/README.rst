@@ -9,7 +9,10 @@ for setup and at SS and FF for hold. Overflow is the global router's, in
 tracks over its derated capacity and on how many gcell edges. Markers are
 the detailed router's at the end of its route. Area is the design area with
 the macros; cells are the placed cells without taps and fill. A dash is a
-figure that the run did not reach or that was not counted.
+figure that the run did not reach or that was not counted. From L27 on, many
+runs were judged over several draws of the placer's random start at 4
+threads (``-random_seed``, draw 1 being the flow's own): their overflow gives
+the tracks over the capacity for each draw, and setup and hold are draw 1's.
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +266,433 @@ figure that the run did not reach or that was not counted.
      - 0
      - 19,560
      - 43,836
+   * - L24
+     - the 3:2 die (record of L24 to L65)
+     - global route
+     - +27.4
+     - 0
+     - +20.0
+     - 3 on 3
+     - -
+     - -
+     - -
+   * - L25
+     - tap read registers on the rows of their operand registers; not kept
+     - global route
+     - +20.7
+     - 0
+     - +20.0
+     - 37 on 37
+     - -
+     - -
+     - -
+   * - L26
+     - placer aiming at 90% of routing capacity; not kept
+     - global route
+     - +27.8
+     - 0
+     - +20.0
+     - 12 on 12
+     - -
+     - -
+     - -
+   * - L27
+     - L24 over six placement draws
+     - global route
+     - +27.4
+     - 0
+     - +20.0
+     - 3, 24, 20, 4, 35, 13
+     - -
+     - -
+     - -
+   * - L28
+     - probe: hold repair without margin
+     - global route
+     - +27.5
+     - 0
+     - +2.5
+     - 10, 29, 47
+     - -
+     - -
+     - -
+   * - L29
+     - M5 strap pitch 10.8 um; not kept
+     - global route
+     - +33.1
+     - 0
+     - +20.0
+     - 16, 16, 29
+     - -
+     - -
+     - -
+   * - L30
+     - M5 straps offset by 2.7 um; not kept
+     - global route
+     - +29.7
+     - 0
+     - +20.0
+     - 23, 18, 52
+     - -
+     - -
+     - -
+   * - L31
+     - VDD and VSS M5 straps 2.7 um apart; not kept
+     - global route
+     - +27.1
+     - 0
+     - +20.0
+     - 17, 33, 31
+     - -
+     - -
+     - -
+   * - L32
+     - 50% over the hot stretch of lane 1; not kept
+     - global route
+     - +10.4
+     - 0
+     - +20.0
+     - 32, 69, 27
+     - -
+     - -
+     - -
+   * - L33
+     - M6 strap pitch 10.8 um; not kept
+     - global route
+     - +24.5
+     - 0
+     - +20.0
+     - 4, 43, 37
+     - -
+     - -
+     - -
+   * - L34
+     - staging register held in lane 0's rows; not kept
+     - global route
+     - +22.3
+     - 0
+     - +20.0
+     - 6, 40, 16
+     - -
+     - -
+     - -
+   * - L35
+     - 100 rounds of congestion repair, draw 2; not kept
+     - global route
+     - +17.4
+     - 0
+     - +20.0
+     - 24
+     - -
+     - -
+     - -
+   * - L36
+     - tap mouth area only to the band top, draw 2; not kept
+     - global route
+     - +20.4
+     - 0
+     - +20.0
+     - 47
+     - -
+     - -
+     - -
+   * - L37
+     - operand blocks at 30% in place of none
+     - global route
+     - +24.1
+     - 0
+     - +20.0
+     - 9, 7, 4, 31, 7, 8
+     - -
+     - -
+     - -
+   * - L38
+     - no channel mouth areas, draw 2; not kept
+     - global route
+     - +25.8
+     - 0
+     - +20.0
+     - 124
+     - -
+     - -
+     - -
+   * - L39
+     - each slice column clear of the M5 straps; not kept
+     - global route
+     - +26.7
+     - 0
+     - +20.0
+     - 10, 16, 35
+     - -
+     - -
+     - -
+   * - L40
+     - L22 rebuilt unchanged in the worktree (record of L40 to L42)
+     - GDS, sign-off timing
+     - +26.4
+     - 0
+     - +12.6
+     - 6 on 6
+     - 0
+     - 19,560
+     - 43,836
+   * - L41
+     - scan chains ordered by clock leaf after the tree, one delay cell on
+       each link short of 20 ps; not kept
+     - GDS, sign-off timing
+     - +21.0
+     - 0
+     - +14.0
+     - 16 on 16
+     - 0
+     - 19,375
+     - 42,727
+   * - L42
+     - L41 with the links between two leaves sized for 30 ps
+     - GDS, sign-off timing, own sign-off
+     - +30.5
+     - 0
+     - +13.0
+     - 13 on 13
+     - 0
+     - 19,370
+     - 42,546
+   * - L43
+     - L37 with the placer aiming at 90%; not kept
+     - global route
+     - +23.3
+     - 0
+     - +20.0
+     - 19, 20, 24
+     - -
+     - -
+     - -
+   * - L44
+     - L37 with one site of padding on every cell; not kept
+     - global route
+     - +24.7
+     - 0
+     - +20.0
+     - 48, 36, 7
+     - -
+     - -
+     - -
+   * - L45
+     - L37 with the tap read columns clear of the straps
+     - global route
+     - +13.3
+     - 0
+     - +20.0
+     - 8, 10, 12
+     - -
+     - -
+     - -
+   * - L46
+     - L24 with L42's scan order
+     - global route
+     - +23.0
+     - 0
+     - +20.0
+     - 15, 19, 17
+     - -
+     - -
+     - -
+   * - L47
+     - L46 with L45's changes; draw 1 stopped in the scan order script,
+       rerun after its fix
+     - global route
+     - +23.6
+     - 0
+     - +20.0
+     - 53, 13, 16
+     - -
+     - -
+     - -
+   * - L48
+     - L46 with the operand blocks at 30%
+     - global route
+     - +20.2
+     - 0
+     - +20.0
+     - 16, 11, 12
+     - -
+     - -
+     - -
+   * - L49
+     - nets wider than 40 um on M5 to M7; not kept
+     - global route
+     - +23.0
+     - 0
+     - +20.0
+     - 989, 11, 18
+     - -
+     - -
+     - -
+   * - L50
+     - L48 with 50% edges beside the thin areas
+     - global route
+     - +20.9
+     - 0
+     - +20.0
+     - 15, 8, 12
+     - -
+     - -
+     - -
+   * - L51
+     - L48 with the rows under each M5 strap pair at 20%
+     - global route
+     - +16.9
+     - 0
+     - +20.0
+     - 9, 5, 4
+     - -
+     - -
+     - -
+   * - L52
+     - the same at 0%; not kept
+     - global route
+     - +26.5
+     - 0
+     - +20.0
+     - 13, 9, 4
+     - -
+     - -
+     - -
+   * - L53
+     - L51 without L48's change
+     - global route
+     - +22.8
+     - 0
+     - +20.0
+     - 12, 4, 6
+     - -
+     - -
+     - -
+   * - L54
+     - L51 with each slice column clear of the straps
+     - global route
+     - +19.4
+     - 0
+     - +20.0
+     - 20, 4, 15
+     - -
+     - -
+     - -
+   * - L55
+     - L51 with the history mouth area 10 um past the channel
+     - global route
+     - +25.9
+     - 0
+     - +20.0
+     - 2, 8, 3
+     - -
+     - -
+     - -
+   * - L56
+     - L55 with the slice columns at half the strap pitch; not kept
+     - global route
+     - +18.8
+     - 0
+     - +20.0
+     - 12, 10, 11
+     - -
+     - -
+     - -
+   * - L57
+     - L55 over six draws
+     - global route
+     - +22.1
+     - 0
+     - +20.0
+     - 8, 6, 1, 15, 4, 6
+     - -
+     - -
+     - -
+   * - L58
+     - L57 with each slice column clear of the straps
+     - global route
+     - +22.4
+     - 0
+     - +20.0
+     - 3, 9, 3, 3, 9, 8
+     - -
+     - -
+     - -
+   * - L59
+     - L58 with the tap read columns in the east half of the mouth
+     - global route
+     - +18.3
+     - 0
+     - +20.0
+     - 5, 0, 4, 3, 8, 10
+     - -
+     - -
+     - -
+   * - L60
+     - L59 with the rows above lane 1's operand block at 40%
+     - global route
+     - +29.1
+     - 0
+     - +20.0
+     - 7, 5, 3, 2, 3, 7
+     - -
+     - -
+     - -
+   * - L61
+     - L60 with the placer's density at 0.55; not kept
+     - global route
+     - +18.0
+     - 0
+     - +20.0
+     - 5, 1, 5, 13, 15, 32
+     - -
+     - -
+     - -
+   * - L62
+     - L60 with a 50% edge beside the tap mouth's area and the operand
+       blocks
+     - global route
+     - +19.9
+     - 0
+     - +20.0
+     - 5, 3, 2, 4, 5, 5
+     - -
+     - -
+     - -
+   * - L63
+     - L62 without the M2 rails (draws 1 to 3), or with the router's timing
+       weights off (draws 4 to 6); not kept
+     - global route
+     - +23.1
+     - 0
+     - +20.0
+     - 4, 2, 6; 3, 3, 2
+     - -
+     - -
+     - -
+   * - L64
+     - L62 as committed, to GDS; sign-off timing +24.0 ps setup, +16.9 ps
+       hold
+     - GDS, sign-off timing
+     - +16.2
+     - 0
+     - +16.9
+     - 5 on 5
+     - 0
+     - -
+     - -
+   * - L65
+     - L64 with setup repaired to 20 ps after the tree; recorded sign-off
+       (``make signoff``: SIGNOFF FAIL on the record check alone, then
+       recorded)
+     - GDS, whole sign-off
+     - +43.3
+     - 0
+     - +18.7
+     - 11 on 11
+     - 0
+     - 19,430
+     - 43,316
 
 L12 repeats L10 from the floorplan on, at 8 threads, with the tree's options
 moved into the tools' make include: its final DEF is equal to L10's byte for
@@ -272,6 +702,7 @@ of the working tree in 1 minute 47 seconds; its netlist had the same 35,183
 cells and 6,243 registers as L2's, its DEF was equal to L12's byte for byte
 and its GDS to L18's shape for shape. L2 to L22 share L2's netlist.
 
-The final layout is L22. Sign-off's own timing of it, on its extraction at all
-three corners and in both modes, gives +37.0 ps of setup slack and +17.4 ps of
-hold; that of L10 and L12 gave +27.3 ps of setup slack and +17.6 ps of hold.
+The final layout is L65. Sign-off's own timing of it, on its extraction at all
+three corners and in both modes, gives +50.6 ps of setup slack and +18.2 ps of
+hold; that of L22 gave +37.0 ps and +17.4 ps, and that of L10 and L12 +27.3 ps
+and +17.6 ps.

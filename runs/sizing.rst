@@ -41,5 +41,7 @@ registers, grew to 38,779 cells at placement and to 44,967 after the clock tree
 and its repairs (first placement run, see the run table). Every ``S`` leaves
 the block under the plan's 50,000 placed cells, and ``S = 4`` comes nearest to
 it while giving the shortest pass, so the RTL keeps ``STATS_MULTIPLIERS = 4``.
+The planned size was later corrected to about 44,000 placed cells, from the
+43,836 of L22, and the ceiling to 88,000.
 The unit figures come from synthesis alone, with its own estimate of wires and
 ports, and were not placed.
