@@ -9,11 +9,9 @@ can't tell. The function and the ports are in the specification and in the
 Goshawk-MFB interface document; the layout is in the Goshawk-MFB floorplan
 document.
 
-Unless a row says otherwise, layout figures are from the final layout L22,
-view figures from ``make views`` on L22's final database, and power and drop
-figures from the whole sign-off run on L22. The supply pin and scan chain
-figures are from ``make views`` on the layout rebuilt from commit bea1752,
-which holds L22's sources. Its timing models give L22's figures below.
+Unless a row says otherwise, every figure is from the final layout L65: layout
+figures from its database, view figures from ``make views`` on it, and power,
+drop and timing figures from its whole sign-off run (runs/).
 
 Views
 -----
@@ -26,22 +24,40 @@ of them against the final DEF. They land in build/views/.
 
    * - file
      - view
+     - leaves out
    * - ``goshawk_mfb.gds``
      - the signed-off layout, copied unchanged
+     - the SRAMs' insides: the kit has no SRAM layout, so each macro is its
+       LEF abstract
    * - ``goshawk_mfb.lef``
      - abstract: size, signal pins, supply pins on the M9 straps and
        obstructions
+     - antenna figures (the kit has no antenna rules); any opening in M1
+       to M8
    * - ``goshawk_mfb_SS.lib``, ``goshawk_mfb_TT.lib``, ``goshawk_mfb_FF.lib``
      - timing models, one for each corner
+     - power; arcs through the SRAMs rest on their typical-only view and are
+       estimates
    * - ``goshawk_mfb.v``
-     - netlist with the scan chains, without supply connections and
-       without taps, fill and decap cells
+     - netlist with the scan chains
+     - supply connections, taps, fill and decap cells
    * - ``goshawk_mfb_scan.tsv``
      - the scan chains: ports, clock, length, flop order and inversion
+     - test patterns; no ATPG has been run
    * - ``goshawk_mfb.spef``
      - parasitics of the routed block
+     - corners: one set of extraction rules serves them all
    * - ``goshawk_mfb_func.sdc``, ``goshawk_mfb_shift.sdc``
      - the block's constraints in each mode, with the port budgets
+     - the chip's own drivers and loads (see Port budgets)
+
+Two of the layout's own scripts go with the views for a chip that re-places
+or edits the block: ``flow/slices.tcl`` places the lanes' bit-sliced
+registers in their fixed columns and writes their slots to ``slices.tsv``,
+and ``flow/check_slices.tcl`` (``make check-slices``) holds every register
+to its slot within 2 um and to a fixed status. The flow runs the check after
+placement, after the clock tree, after detailed routing and on the final
+database; on L65 all 1,192 registers are in their slots.
 
 Each timing model is written in a session that loads its corner alone, from
 the layout constraints with the driving cells taken out. With several corners
@@ -68,24 +84,25 @@ description (see Scan). ``make views-check-faults`` runs that check on
 thirteen damaged copies of the views, each of which it must fail.
 
 .. list-table:: ``cmd_data[0]`` clock-to-output in the models, late rise at
-   the smallest load (``make views`` on L22)
+   the smallest load (``make views`` on L65)
    :header-rows: 1
 
    * - corner
      - delay (ps)
    * - SS
-     - 325.6
+     - 323.0
    * - TT
-     - 233.6
+     - 232.7
    * - FF
-     - 183.1
+     - 182.7
 
-Outline and pins
-----------------
+Outline, pins and keep-outs
+---------------------------
 
-The macro is 228.420 x 153.900 um (L22), with a 224.100 x 149.580 um core
-2.16 um inside its edge. Signals are routed on M2 to M7. M8 and M9 carry only
-the supply mesh.
+The macro is 229.284 x 152.820 um (35,039 um2, 3:2), with its 224.100 x
+149.580 um core 2.592 um inside the west and east edges and 1.620 um inside
+the south and north edges. No cell of the block lies in that margin.
+Signals are routed on M2 to M7. M8 and M9 carry only the supply mesh.
 
 .. list-table::
    :header-rows: 1
@@ -93,20 +110,31 @@ the supply mesh.
    * - edge
      - layer
      - ports
+     - span along the edge (pin centres)
    * - west
      - M4
      - ``res_data[31:0]``, ``res_valid``, ``res_frame_start``
+     - y = 2.556 to 54.156 um
    * - east
      - M4
      - ``cmd_data[31:0]``, ``cmd_valid``
+     - y = 2.556 to 54.156 um
    * - south
      - M5
      - ``clk``, ``rst_n``, ``scan_en``, ``ring_clk``, ``ring_rst_n``,
        ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``,
        ``ring_out``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - x = 16.62 to 212.70 um
    * - top
      - M9
      - ``VDD``, ``VSS``
+     - eleven straps each (see Supply)
+
+The north edge has no pins. The chip's cells should keep 2 um from the
+macro's edge, as the block keeps its own cells 2 um from its SRAMs: the pins
+sit on the edge, and the chip's wires reach them on M4 from the west and east
+and on M5 from the south. The chip routes nothing over the macro on M1 to
+M8, and M9 only to the supply straps.
 
 Bit ``i`` of ``res_data`` on the west edge and bit ``i`` of ``cmd_data`` on
 the east edge sit at the same height. The LEF obstructs every layer from M1
@@ -123,7 +151,7 @@ Supply
 ------
 
 The supply pins are the M9 straps of the block's mesh, 1.6 um wide and running
-north to south from y = 2.151 um to 151.749 um. Each net has eleven, at a
+north to south from y = 1.611 um to 151.209 um. Each net has eleven, at a
 pitch of 21.6 um. The LEF gives them as the pins ``VDD`` (``USE POWER``) and
 ``VSS`` (``USE GROUND``), both ``DIRECTION INOUT``, written from the M9
 special wires of the final database::
@@ -133,8 +161,8 @@ special wires of the final database::
       USE POWER ;
       PORT
         LAYER M9 ;
-          RECT  222.56 2.151 224.16 151.749 ;
-          RECT  200.96 2.151 202.56 151.749 ;
+          RECT  222.992 1.611 224.592 151.209 ;
+          RECT  201.392 1.611 202.992 151.209 ;
           ...
 
 .. list-table::
@@ -143,9 +171,9 @@ special wires of the final database::
    * - net
      - strap centres, x (um)
    * - ``VDD``
-     - 7.36, then every 21.6 up to 223.36
+     - 7.792, then every 21.6 up to 223.792
    * - ``VSS``
-     - 4.16, then every 21.6 up to 220.16
+     - 4.592, then every 21.6 up to 220.592
 
 The budget for static drop is 2% a rail, 14 mV at 0.7 V. Sign-off fed the
 mesh along the whole length of every M9 strap and measured the block's own
@@ -157,19 +185,22 @@ share.
    * - figure
      - value
      - run
-   * - power at the workload
-     - 42.0 mW
-     - sign-off of L22
+   * - power at the workload, TT (estimate: the SRAMs' power is the
+       specification's figure)
+     - 42.1 mW
+     - sign-off of L65
    * - static drop, ``VDD``
-     - 0.82% (5.8 mV)
-     - sign-off of L22
+     - 0.80% (5.6 mV)
+     - sign-off of L65
    * - static drop, ``VSS``
      - 0.87% (6.1 mV)
-     - sign-off of L22
+     - sign-off of L65
    * - left for the chip's grid down to the straps, worst rail
      - 1.13% (7.9 mV)
      - 2% less sign-off's ``VSS`` figure
 
+The block's drop and the chip's drop down to the straps add, and together
+they must stay within the 2%.
 The chip's grid must therefore hold each strap close to the supply along its
 length. A few feed points on each strap would add the strap's own drop to the
 block's.
@@ -186,7 +217,8 @@ block's registers is part of the models' arcs, and these figures tell the
 chip's tree builder how far the block's registers lie behind the pin.
 
 .. list-table:: Insertion delay from the clock pin to the registers, routed
-   block, without OCV derates (L22)
+   block (L65); min and max without OCV derates, mean as sign-off's port
+   budgets use it
    :header-rows: 1
 
    * - clock
@@ -195,17 +227,22 @@ chip's tree builder how far the block's registers lie behind the pin.
      - FF min / mean / max (ps)
    * - ``clk``
      - 6,090
-     - 189.7 / 198.7 / 206.8
-     - 114.4 / 121.9 / 130.0
+     - 175.0 / 188.5 / 204.8
+     - 111.6 / 120.5 / 129.5
    * - ``ring_clk``
      - 153
-     - 61.3 / 62.1 / 63.2
-     - 38.3 / 39.2 / 40.4
+     - 63.7 / 67.8 / 69.8
+     - 40.1 / 42.4 / 43.9
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each enters a
-2-flop synchronizer in its own clock domain, and must be held low for at
-least 8 cycles of that clock: 7.6 ns for ``rst_n``, 40 ns for ``ring_rst_n``.
-The wire from either pin to its synchronizer is bounded to one core period.
+2-flop synchronizer in its own clock domain, and every flop behind it resets
+synchronously, so the clock must run while its reset is low. Each must be
+held low for at least 8 cycles of its clock: 7.6 ns for ``rst_n``, 40 ns for
+``ring_rst_n``. The resets need no order: each domain behaves on its own, and
+they may be applied together (specification, Resets). After ``rst_n`` rises
+the core runs its init sweep, 256 cycles of ``clk``, and then accepts the
+next command; residual beats before the end of the sweep are dropped. The
+wire from either pin to its synchronizer is bounded to one core period.
 
 Port budgets
 ------------
@@ -213,7 +250,7 @@ Port budgets
 The block was closed against these budgets outside it. A budget counts from
 the mean arrival of the port's clock at the block's registers, not from the
 clock pin. For a residual input at SS that means the data must be at the pin
-no later than 198.7 + 380 ps after the clock edge at ``clk`` (L22), and may
+no later than 188.5 + 380 ps after the clock edge at ``clk`` (L65), and may
 change no earlier than the mean arrival itself. The constraint files name
 the register whose arrival stands for the mean.
 
@@ -275,12 +312,13 @@ word and Capture word.
 Scan
 ----
 
-The block has eight scan chains, stitched by location after placement. Chains
+The block has eight scan chains, stitched by location after placement and
+ordered again by clock-tree leaf once the tree is built. Chains
 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Chain ``k`` runs from
 ``scan_in[k]`` to ``scan_out[k]``. ``scan_en`` is static: 0 in the functional
 mode and 1 while shifting, and both clocks run at 10 ns while it is high.
 
-.. list-table:: Chains in ``goshawk_mfb_scan.tsv``, rebuilt from bea1752
+.. list-table:: Chains in ``goshawk_mfb_scan.tsv`` (L65)
    :header-rows: 1
 
    * - chains
@@ -291,7 +329,7 @@ mode and 1 while shifting, and both clocks run at 10 ns while it is high.
    * - 0 to 6
      - ``clk``, rising edge
      - 870
-     - 870 to 988
+     - 870 to 922
      - as entered
    * - 7
      - ``ring_clk``, rising edge
@@ -349,8 +387,10 @@ What the chip provides
   registers.
 * ``clk`` and ``ring_clk`` on their pins, each with a tree that allows for
   the block's insertion delay.
-* Both resets, each held low for 8 cycles of its clock, and ``scan_en`` tied
-  or driven low outside scan.
+* Both resets, each held low for 8 cycles of its clock while that clock
+  runs, and ``scan_en`` tied or driven low outside scan.
+* 2 um between the chip's cells and the macro's edge, and no routing of its
+  own over the macro on M1 to M8.
 * The supply on the M9 straps along their length.
 * No signal on M8 or M9 over the macro: both layers are the block's supply
   mesh.
