@@ -252,3 +252,15 @@ tree. The first link of each chain, from the port buffer, is left to repair,
 and one link between two leaves stays short of 30 ps even with ``HB4xp67``.
 The flops on one leaf were not ordered by clock arrival, since their
 arrivals differ by -1.2 to +1.8 ps at FF (L40).
+
+In the final layout
+-------------------
+
+L65 keeps this scan order and its delay cells, with the floorplan changes of
+L24 to L65 and setup repaired to 20 ps. Its final database holds 3,825 delay
+cells (226.9 um2, 3,641 of them ``HB1xp67``) and 390 hold buffers (30.5 um2),
+4,215 hold cells and 257.4 um2 against L22's 5,761 cells and 449.7 um2. The
+chains keep 7 x 870 and 153 flops, the scan shift run of the project's own
+sign-off flushes all eight on L65's netlist, and sign-off's hold is +18.2 ps.
+Sign-off gives L65's leakage as 1.06 mW at TT with the SRAMs; L22's was not
+recorded, so the leakage before and after is L40's and L42's above.
