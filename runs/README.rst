@@ -693,6 +693,17 @@ the tracks over the capacity for each draw, and setup and hold are draw 1's.
      - 0
      - 19,430
      - 43,316
+   * - L66
+     - ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit
+       ee19399, release 1.0 (`l66_release_signoff.rst`)
+     - GDS, whole sign-off
+     - +43.3
+     - 0
+     - +18.7
+     - 11 on 11
+     - 0
+     - 19,430
+     - 43,316
 
 L12 repeats L10 from the floorplan on, at 8 threads, with the tree's options
 moved into the tools' make include: its final DEF is equal to L10's byte for
@@ -702,7 +713,8 @@ of the working tree in 1 minute 47 seconds; its netlist had the same 35,183
 cells and 6,243 registers as L2's, its DEF was equal to L12's byte for byte
 and its GDS to L18's shape for shape. L2 to L22 share L2's netlist.
 
-The final layout is L65. Sign-off's own timing of it, on its extraction at all
+The final layout is L65; L66 rebuilt it from a clean clone of the release
+commit with the same DEF. Sign-off's own timing of it, on its extraction at all
 three corners and in both modes, gives +50.6 ps of setup slack and +18.2 ps of
 hold; that of L22 gave +37.0 ps and +17.4 ps, and that of L10 and L12 +27.3 ps
 and +17.6 ps.
