@@ -261,8 +261,9 @@ Command word
      - 0
 
 Operations 9 to 15 end with ``ERROR``, as do a segment above 7, a target above
-6, a history word address above 63, an unknown register and a write to a
-read-only register. A command that ends with ``ERROR`` or ``REFUSED`` changes
+6, a history word address above 63, an unknown register (0x0E and above from
+release 1.1, 0x0D and above in release 1.0) and a write to a read-only
+register. A command that ends with ``ERROR`` or ``REFUSED`` changes
 nothing.
 
 .. list-table::
@@ -367,6 +368,13 @@ and ignore writes.
      - rw
      - 0
      - ``adapt_enable``: run statistics passes and batches
+   * - 0x00
+     - ``CONTROL``
+     - 1
+     - rw
+     - 0
+     - ``clamp_enable``: clamp every command to plus or minus
+       ``COMMAND_LIMIT`` (from release 1.1)
    * - 0x01
      - ``BATCH_LENGTH``
      - 15:0
@@ -416,6 +424,14 @@ and ignore writes.
      - r
      - 0
      - tap words written by the current or last solver run (0 to 128)
+   * - 0x0D
+     - ``COMMAND_LIMIT``
+     - 14:0
+     - rw
+     - 0x7FFF
+     - the clamp's bound ``L``: with ``clamp_enable`` set, every command is
+       limited to ``-L`` to ``L`` (from release 1.1; in release 1.0 the
+       index is unknown and ends with ``ERROR``)
 
 .. list-table::
    :header-rows: 1
@@ -440,6 +456,10 @@ and ignore writes.
      - ``core_reset_seen``
      - sticky, write 1 to clear
      - set by every core reset
+   * - 4
+     - ``command_clamped``
+     - sticky, write 1 to clear
+     - a command was clamped (from release 1.1)
    * - 8
      - ``active_set``
      - r
@@ -462,6 +482,9 @@ and ignore writes.
      - the init sweep is running
 
 Register writes take effect in the cycle after the command is executed.
+The first command that a new ``clamp_enable`` or ``COMMAND_LIMIT`` acts on is
+given in the specification (`Command clamp`); every command pair on
+``cmd_data`` from the first cycle of the write's acknowledge on has it.
 ``LOADING`` is read by the solver at the start of each mode and the default
 taps whenever they are written to a macro.
 

@@ -68,7 +68,7 @@ in frame ``n`` with residual ``res``, the lane computes::
 
     pol[n] = sat16(res + cmd[n-2])
     sum    = t0*pol[n] + t1*pol[n-1] + t2*pol[n-2] + t3*pol[n-3] + t4*pol[n-4]
-    cmd[n] = sat16((sum + 2^15) >>> 16)
+    cmd[n] = clamp(sat16((sum + 2^15) >>> 16))
 
 The taps ``t0`` to ``t4`` are the mode's taps in the active set. The sum is
 exact (37 bits), rounding is half up, and the command saturates. For example,
@@ -76,6 +76,10 @@ with ``t0 = 0x10000`` (1.0) and the other taps zero, ``cmd[n] = pol[n]``. With
 ``t0 = 0x08000`` (0.5) and ``pol[n] = 3``, the sum is 98304 and the command is
 ``(98304 + 32768) >>> 16 = 2``. With ``pol[n] = -3`` it is
 ``(-98304 + 32768) >>> 16 = -1``.
+
+``clamp`` passes its argument unchanged while ``CONTROL.clamp_enable`` is 0,
+which is its reset value, so that the commands are those of release 1.0 bit
+for bit (see `Command clamp`_, from release 1.1).
 
 The two commands of a pair leave together on ``cmd_data`` (lane 0 in bits
 15:0, lane 1 in 31:16) with ``cmd_valid`` high for one cycle, in the order in
@@ -119,7 +123,7 @@ beat.
      - rounded and saturated command
    * - E7
      - output register
-     - ``cmd_valid``, ``cmd_data``
+     - ``cmd_valid``, ``cmd_data``: the command after the clamp (release 1.1)
    * - E9
      - (history macros)
      - write-back of the new history word
@@ -127,6 +131,60 @@ beat.
 The E2, E3, E4, E5 and E7 registers of both lanes are the sliced registers
 that the slice placement script puts in bit-ordered columns (see
 `Floorplan`_).
+
+Command clamp
+~~~~~~~~~~~~~
+
+*From release 1.1.* The mirror's actuators have less stroke than the 16-bit
+command range, so software can limit every command. ``CONTROL.clamp_enable``
+(bit 1, reset 0) turns the clamp on and ``COMMAND_LIMIT`` (register 0x0D, bits
+14:0, reset 0x7FFF) holds its bound ``L``. With ``c`` the rounded and
+saturated command of a lane::
+
+    clamp(c) = c                       clamp_enable = 0
+    clamp(c) = L     if c > L          clamp_enable = 1
+               -L    if c < -L
+               c     otherwise
+
+* With ``clamp_enable`` at 0 the commands are those of release 1.0, bit for
+  bit, whatever ``COMMAND_LIMIT`` holds.
+* ``L`` of 0 makes every command 0. ``L`` of 0x7FFF passes every value but
+  -32768, which becomes -32767, since the range is symmetric.
+* A command is clamped when the clamp is on and ``c`` lies outside ``-L`` to
+  ``L``, that is when the clamp changes its value. Each clamped command of
+  either lane sets ``STATUS.command_clamped`` (bit 4, sticky, write 1 to
+  clear). As for the other flags, a set in the same cycle as a clear wins.
+  With the clamp off the flag is never set.
+
+The clamped command is the command that the mirror applies, so it is the
+command everywhere after the clamp: on ``cmd_data``, in bits 111:96
+(``cmd[n]``) and 127:112 (``cmd[n-1]``) of the history word, and therefore in
+the POL value of two frames later, ``pol[n+2] = sat16(res + cmd[n])``, and in
+every lag product that the statistics unit forms from those POL values. A
+clamp thus changes the later frames' commands and statistics, and the model
+and the testbench follow the clamped value.
+
+The clamp lies between the round register (E6) and the output register (E7),
+and adds no stage: the latency stays 8 cycles and a frame still takes 128
+cycles. It reads ``clamp_enable`` and ``COMMAND_LIMIT`` as they stand when
+the output register samples, so both commands of a pair always see the same
+setting. A register write takes effect at the clock edge ``W`` at which the
+command executor loads the register, which is the edge that ends the write
+command's execute cycle, the same edge that loads the result word:
+
+* the command pair that the output register loads at edge ``W`` itself, which
+  is on ``cmd_data`` in the cycle after ``W``, still has the old setting;
+* the first pair with the new setting is the one that the output register
+  loads at the next edge ``W + 1``, the pair of the beat sampled at edge
+  ``W - 6``; every later pair has the new setting too;
+* the acknowledge of the write command rises at ``W + 1``, so every command
+  pair on ``cmd_data`` from the first cycle of the acknowledge on has the new
+  setting.
+
+A limit or enable written in the middle of a frame thus splits the frame at
+one pair. A core reset clears ``clamp_enable``, sets ``COMMAND_LIMIT`` to
+0x7FFF and clears ``command_clamped``; commands after it are not clamped until
+software turns the clamp on again. A ring reset keeps all three.
 
 History
 ~~~~~~~
@@ -151,9 +209,9 @@ Each mode has a 128-bit history word. The word that frame ``n`` writes is:
    * - 95:80
      - ``pol[n-5]``
    * - 111:96
-     - ``cmd[n]``
+     - ``cmd[n]`` (after the clamp, from release 1.1)
    * - 127:112
-     - ``cmd[n-1]``
+     - ``cmd[n-1]`` (after the clamp, from release 1.1)
 
 Frame ``n`` reads the word of frame ``n-1``, whose bits 15:0 are ``pol[n-1]``
 and whose bits 127:112 are ``cmd[n-2]``. The words of a pair form one 256-bit
