@@ -1,4 +1,4 @@
-# Synthesis of goshawk_mfb at the SS corner
+# Synthesis at the SS corner, of goshawk_mfb unless SYNTH_TOP names another top
 # Words: result folder, constraints file, then the RTL files in order.
 
 lassign $argv result_dir sdc_file
@@ -27,7 +27,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top goshawk_mfb {*}$rtl_files
+set top [expr {[info exists env(SYNTH_TOP)] ? $env(SYNTH_TOP) : "goshawk_mfb"}]
+read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $result_dir/stages
@@ -37,4 +38,4 @@ report_cell_usage > $result_dir/cells.txt
 report_checks -path_count 20 -group_path_count 20 > $result_dir/paths.txt
 report_estimate > $result_dir/estimate.txt
 report_self_check > $result_dir/self_check.txt
-write_netlist $result_dir/goshawk_mfb.v
+write_netlist $result_dir/$top.v
