@@ -16,6 +16,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include scripts/scripts.mk
+include eco/eco.mk
 
 # Reference model and vectors
 model-test:

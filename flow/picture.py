@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Floorplan picture of a layout DEF: macros, sliced lane registers, other
 flops, logic, placement blockages and pins, one pixel per 0.2 um, with the
-gcells of a congestion report on top.
+gcells of a congestion report on top. With BASE_DEF set, the cells that
+that earlier layout lacks are marked, each with a 1 um border.
 
 picture.py LAYOUT.def PICTURE.png [slices.tsv] [congestion.rpt]"""
 
@@ -14,7 +15,7 @@ import zlib
 SCALE = 5.0
 COLOURS = {"logic": (170, 205, 232), "flop": (40, 100, 170), "sliced": (225, 85, 25),
            "macro": (130, 130, 130), "blockage": (250, 225, 160), "pin": (200, 0, 0),
-           "congestion": (150, 0, 150)}
+           "congestion": (150, 0, 150), "new": (0, 170, 60)}
 
 
 def master_sizes(lef_dir):
@@ -56,7 +57,11 @@ def main(def_path, png_path, slot_path=None, congestion_path=None):
         fill(*(float(v) / dbu for v in match.groups()), COLOURS["blockage"])
 
     components = text.split("\nCOMPONENTS")[1].split("END COMPONENTS")[0]
-    layers = {"macro": [], "logic": [], "flop": [], "sliced": []}
+    layers = {"macro": [], "logic": [], "flop": [], "sliced": [], "new": []}
+    base = None
+    if os.environ.get("BASE_DEF"):
+        base_text = open(os.environ["BASE_DEF"]).read().split("\nCOMPONENTS")[1].split("END COMPONENTS")[0]
+        base = set(re.findall(r"^\s*- (\S+) ", base_text, re.M))
     for match in re.finditer(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", components):
         name, master, x, y, orient = match.groups()
         if master not in sizes or master.startswith(("TAPCELL", "FILL", "DECAP")):
@@ -67,7 +72,9 @@ def main(def_path, png_path, slot_path=None, congestion_path=None):
         kind = ("macro" if master.startswith("fakeram") else "sliced" if name in sliced
                 else "flop" if master.startswith(("SDFH", "DFF")) else "logic")
         layers[kind].append((float(x) / dbu, float(y) / dbu, w, h))
-    for kind in ("logic", "flop", "macro", "sliced"):
+        if base is not None and name not in base:
+            layers["new"].append((float(x) / dbu - 1, float(y) / dbu - 1, w + 2, h + 2))
+    for kind in ("logic", "flop", "macro", "sliced", "new"):
         for x, y, w, h in layers[kind]:
             fill(x, y, x + w, y + h, COLOURS[kind])
 
