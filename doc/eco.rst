@@ -39,9 +39,12 @@ Logic change
 
 The new logic is written once more as a small module of its own,
 eco/clamp_patch.v, whose inputs and outputs are existing registers and nets
-of the 1.0 netlist. It is synthesized alone and added to the database cell by
-cell. Its connections are found by query on the database, by register name,
-and are listed in eco/clamp_connections.tsv:
+of the 1.0 netlist. It is synthesized alone (263 cells, 17 of them flops) and
+added to the database cell by cell. Its connections are found by query on
+the database, by register name, and are listed in eco/clamp_connections.tsv.
+Every 1.0 register stores its value and drives it inverted on QN, so the
+patch reads the complement of each register and gives the complement of
+each lane's clamped command.
 
 .. list-table::
    :header-rows: 1
@@ -49,31 +52,48 @@ and are listed in eco/clamp_connections.tsv:
    * - group
      - connection
    * - clamp, each lane
-     - reads the 16 round registers (E6); every functional load of a round
-       register moves to the clamped bit, so the output register (E7) and
-       with it ``cmd_data`` and the history write-back take the clamped
-       command. Scan inputs stay on the round registers.
+     - reads the QN nets of the 16 round registers (E6). Each such net drives
+       one inverter into the output register's D cone (E7) and a scan link
+       (the next flop's SI, or a delay cell that feeds only SI pins). The
+       inverter moves to the clamped bit and the scan link stays. The
+       history write-back takes ``cmd[n]`` from the output register, so it
+       needs no change. The ECO log lists every pin that moved or stayed.
    * - new registers
      - ``clamp_enable``, ``COMMAND_LIMIT`` (15 bits, reset 0x7FFF) and
-       ``command_clamped``, 17 scan flops on the free-running core clock,
-       written from the executor's state and command registers and reset by
-       the core reset
+       ``command_clamped``: scan flops (SDFH, synchronous reset like every
+       1.0 register) on the free-running core clock, named as the patched
+       RTL's synthesis names them
+   * - write strobes
+     - as 1.0's register write: execute state, operation ``WRITE_REG`` on
+       all four bits and the index on all eight bits (0x00 for
+       ``clamp_enable`` from data bit 1, 0x0D for ``COMMAND_LIMIT`` from
+       data bits 14:0, 0x08 with data bit 4 for the clear of the flag). In
+       1.0 a ``WRITE_REG`` stays one cycle in the execute state, so the
+       strobe falls on the edge that loads the result word.
    * - flag
-     - set by a clamped command of either lane in a cycle of the output
-       load (``stage_valid[6]``), cleared by a write of 1 to ``STATUS``
-       bit 4
+     - set by ``clamp_enable`` and ``stage_valid[6]`` and a command of either
+       lane outside ``-L`` to ``L``, which is exactly when a clamped command
+       enters the output register; a set wins over the clear
    * - read data
      - ``COMMAND_LIMIT``, ``clamp_enable`` and ``command_clamped`` are ORed
-       into the result word's data inputs for a register read of 0x0D, 0x00
-       and 0x08, where 1.0 reads zero in those bits
-   * - error decode
-     - a register read or write of 0x0D ends with ``OK``: the high bit of the
-       result code input is masked in exactly that case, where 1.0 gives
-       ``ERROR``
+       into the D nets of result bits 14:0, 1 and 4 for a ``READ_REG`` of
+       0x0D, 0x00 and 0x08 (operation and index compared on all bits). 1.0
+       loads zero data for an unknown index and reads zero in bit 1 of
+       ``CONTROL`` and bit 4 of ``STATUS``, so the OR gives the new value
+       and changes nothing else.
+   * - result code
+     - the codes are ``OK`` 0, ``REFUSED`` 1, ``ERROR`` 2 and ``ABORTED`` 3.
+       A ``READ_REG`` or ``WRITE_REG`` of 0x0D always ends with ``ERROR`` in
+       1.0, so clearing the code's high bit in exactly that case gives
+       ``OK``. ``ABORTED`` comes only from the sweep state, which the term
+       excludes.
 
-Every term of the read data and error decode is qualified by the executor's
-execute state, the register operation and the result being allowed, so that
-no other command and no held result word changes.
+Every term of the read data and result code is qualified by the execute
+state, the operation, the result being allowed (the synchronized request
+high and the command not abandoned) and the core not being in reset, since
+the result word has no reset and holds during a core reset. Without the last
+term equivalence failed on the 16 result bits that the patch drives, which
+is how it was found.
 
 Layout
 ------
@@ -81,17 +101,22 @@ Layout
 The ECO starts from 1.0's final database (run L65) and is one scripted stage:
 
 1. Fill cells are removed. Every 1.0 cell is locked.
-2. The patch's cells are created and placed at the mean of the pins that
-   each connects, then legalized into the free sites. Only new cells move.
-3. The new flops become scan flops, each stitched into the nearest link of
-   a core chain, so that the seven core chains stay within 10% of each other.
-   A new link that misses hold gets a delay cell, as in the flow.
-4. Each new flop is clocked from the nearest leaf of the free-running core
-   clock tree.
-5. Timing repair on the new and rewired paths at SS and FF, then detailed
-   placement of the new cells alone.
-6. Incremental global routing of the new and rewired nets, detailed routing,
-   fill, and the final database, DEF and GDS.
+2. The patch's cells are created, with its flops as scan flops from the
+   start, and placed at the weighted mean of the pins that each connects
+   (nets that reach 1.0 cells weigh four times as much). Only new cells move
+   when they are legalized.
+3. Each new flop is clocked from the leaf of the free-running core clock
+   tree of the nearest register on it, takes that register's scan enable,
+   and is stitched in ahead of the nearest core-chain register, so that the
+   seven core chains stay within 10% of each other. A new link that misses
+   20 ps of hold (30 ps between two leaves) gets the smallest delay cell
+   that covers it, as the flow's scan order does.
+4. Buffers on the new long nets, legalization, incremental global routing of
+   the new nets and of every 1.0 net whose pins changed, and detailed
+   routing.
+5. A timing round on extracted wires at SS and FF: setup repair to 20 ps and
+   hold repair to 5 ps, both of which have found nothing to do so far.
+6. Fill, and the final database, DEF and GDS, by the flow's own steps.
 
 The ECO's sign-off configuration is a variant of 1.0's that includes the
 same locked limits, with a frozen table that keeps 1.0's ports, pins, pin

@@ -106,13 +106,14 @@ eco-signoff: $(ECO_FINAL_GDS) $(ECO_NETLIST) $(ECO_DESIGN) eco-config-check
 
 # Hand-off views of the ECO, made and checked as 1.0's are
 ECO_VIEWS_DIR := $(ECO_BUILD)/views
-ECO_OVERRIDES = FLOW_RESULTS=$(ECO_RESULTS) FINAL_DEF=$(ECO_FINAL_DEF) FINAL_GDS=$(ECO_FINAL_GDS) NETLIST=$(ECO_NETLIST)
+ECO_VIEWS_OVERRIDES = VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_DB=$(ECO_RESULTS)/6_final.odb \
+    VIEWS_GDS=$(ECO_FINAL_GDS) VIEWS_DEF=$(ECO_FINAL_DEF) ECO_INNER=1
 .PHONY: eco-views eco-views-check-faults eco-own-signoff eco-layout-picture
 eco-views: $(ECO_FINAL_GDS)
-	$(MAKE) --no-print-directory views $(ECO_OVERRIDES) VIEWS_DIR=$(ECO_VIEWS_DIR) ECO_INNER=1
+	$(MAKE) --no-print-directory views $(ECO_VIEWS_OVERRIDES)
 
 eco-views-check-faults: $(ECO_FINAL_GDS)
-	$(MAKE) --no-print-directory views-check-faults $(ECO_OVERRIDES) VIEWS_DIR=$(ECO_VIEWS_DIR) ECO_INNER=1
+	$(MAKE) --no-print-directory views-check-faults $(ECO_VIEWS_OVERRIDES)
 
 # The project's own sign-off scripts on the ECO's database, chains and RTL
 eco-own-signoff: $(ECO_FINAL_GDS) $(ECO_NETLIST)
@@ -127,3 +128,39 @@ eco-layout-picture: $(ECO_FINAL_DEF)
 ifndef ECO_INNER
 views: eco-views
 endif
+
+# Equivalence of the patched RTL and the ECO's final netlist, as make
+# equivalence proves 1.0's placed netlist. The hints are those of the
+# patched RTL's synthesis.
+ECO_EQUIVALENCE_DIR = $(realpath $(ECO_BUILD))/equivalence
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_FINAL_GDS) $(ECO_NETLIST)
+	rm -rf $(ECO_EQUIVALENCE_DIR) && mkdir -p $(ECO_EQUIVALENCE_DIR)/inputs
+	DATABASE=$(ECO_RESULTS)/6_final.odb NETLIST=$(ECO_EQUIVALENCE_DIR)/inputs/layout.v $(LAYOUT_SCRIPT) flow/write_netlist.tcl
+	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQUIVALENCE_DIR)/inputs/stages
+	$(call equivalence_reference,$(ECO_EQUIVALENCE_DIR),$(abspath $(ECO_RTL_FILES)))
+	$(call equivalence_job,$(ECO_EQUIVALENCE_DIR),layout.v,stages)
+	$(call equivalence_run,$(ECO_EQUIVALENCE_DIR))
+
+# Overflow of a full global route of the final placement, for 1.0 and the
+# ECO alike, with the flow's layer reserves. The ECO's own route is
+# incremental and reports only the nets that it routes.
+.PHONY: eco-congestion
+eco-congestion: $(ECO_FINAL_GDS)
+	mkdir -p $(ECO_BUILD)/reports
+	for release in base clamp; do \
+	    database=$(FLOW_WORK)/results/asap7/goshawk_mfb/$$release/6_final.odb; \
+	    DATABASE=$$database REPORT=$(abspath $(ECO_BUILD))/reports/congestion_$$release.rpt \
+	        $(LAYOUT_SCRIPT) flow/congestion_routed.tcl > $(ECO_BUILD)/reports/congestion_$$release.log 2>&1 \
+	        || { tail -5 $(ECO_BUILD)/reports/congestion_$$release.log; exit 1; }; \
+	    echo "$$release: $$(grep -E 'GRT-9010|GRT-9038' $(ECO_BUILD)/reports/congestion_$$release.log | tail -1)"; \
+	done
+
+# What CI runs of the ECO: its sources, model and cases, the sign-off
+# groups that need only the sources, and the equivalence of its final
+# netlist with the patched RTL
+.PHONY: eco-signoff-ci eco-ci
+eco-signoff-ci: $(ECO_SRC)/applied $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco-ci
+
+eco-ci: eco-config-check eco-model-test eco-vectors eco-signoff-ci eco-equivalence

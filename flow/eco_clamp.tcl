@@ -190,7 +190,13 @@ foreach action $actions {
         loads {
             set old [pin_net $inst QN]
             foreach iterm [$old getITerms] {
-                if {[$iterm isOutputSignal] || [dict exists $patch [$iterm getInst]] || [scan_load $iterm]} continue
+                if {[$iterm isOutputSignal] || [dict exists $patch [$iterm getInst]]} continue
+                set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                if {[scan_load $iterm]} {
+                    puts "eco: $name keeps $pin on its scan link"
+                    continue
+                }
+                puts "eco: $name moves $pin to [$net getName]"
                 $iterm disconnect
                 $iterm connect $net
                 incr moved
@@ -380,10 +386,26 @@ dict for {chain flops} $chains {
 }
 close $out
 
-# Supplies, then buffers on the new long nets
+# Supplies, then buffers on the new long nets. Every cell of 1.0 and every
+# net that the patch leaves alone is held, since on placement estimates the
+# repair also buffers 1.0 nets that are clean on their routed wires (a
+# history write-data net was buffered and its driver shrunk, which cost a
+# scan link 1.7 ps of hold). The cells stay held through the timing round.
 global_connect
+foreach inst $frozen {
+    $inst setDoNotTouch 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [string match eco_clamp* [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
 estimate_parasitics -placement
 repair_design
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 
 # Delay cells on the new scan links, as the flow's scan order places them:
 # a link that misses the hold margin gets the smallest delay cell that
@@ -404,10 +426,13 @@ foreach {scan_input previous} $new_links {
         set cell [odb::dbInst_create $block [$db findMaster [lindex $delay_cells 0]] "eco_clamp_scan_delay_$index"]
         set net [odb::dbNet_create $block "eco_clamp_scan_delay_link_$index"]
         set link_net [$scan_input getNet]
+        set held [$flop isDoNotTouch]
+        $flop setDoNotTouch 0
         $scan_input disconnect
         [$cell findITerm A] connect $link_net
         [$cell findITerm Y] connect $net
         $scan_input connect $net
+        $flop setDoNotTouch $held
         $cell setLocation {*}[center $flop]
         $cell setPlacementStatus PLACED
         lappend delayed [list $cell $scan_input $aim]
@@ -449,7 +474,7 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets of 1.0 routed again"
 global_connect
-global_route -end_incremental
+global_route -end_incremental -verbose -congestion_report_file [file join [file dirname $::env(ECO_DATABASE)] congestion_clamp.rpt]
 detailed_route -output_drc [file join [file dirname $::env(ECO_DATABASE)] 5_2_clamp_drc.rpt] -verbose 1
 
 write_db $::env(ECO_DATABASE)

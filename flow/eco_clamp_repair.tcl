@@ -1,6 +1,8 @@
 # Release 1.1 ECO: timing repair of the routed clamp on extracted wires
 
-# Setup keeps the flow's margin after the tree. The new scan links have
+# The cells of 1.0 are still held from the patch's stage, so repair sizes
+# and buffers new cells and nets alone. Setup keeps the flow's margin after
+# the tree. The new scan links have
 # their delay cells already, so hold keeps the margin of 1.0's own ECO round:
 # repair at 20 ps here buffers some 1,400 paths of 1.0 that the extraction
 # reads a few ps under sign-off. Only new and resized cells move.
@@ -68,4 +70,9 @@ extract_parasitics -ext_model_file $rules
 write_spef $spef
 read_spef $spef
 figures after
+
+# The 1.0 cells, held since the patch went in, are free again
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
 write_db $::env(ECO_DATABASE)

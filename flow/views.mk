@@ -4,6 +4,8 @@
 VIEWS_DIR := build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_DB := $(FLOW_RESULTS)/6_final.odb
+VIEWS_GDS := $(FINAL_GDS)
+VIEWS_DEF := $(FINAL_DEF)
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_LIBERTY := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/goshawk_mfb_%.lib)
@@ -23,13 +25,13 @@ VIEWS_NO_HOLD := rst_n ring_rst_n scan_en
 views: $(VIEWS_FILES)
 	$(run_views_check)
 
-$(VIEWS_DIR)/goshawk_mfb.gds: $(FINAL_GDS)
+$(VIEWS_DIR)/goshawk_mfb.gds: $(VIEWS_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # LEF, netlist and SPEF in one session. The extraction rules have one
 # process corner, so one SPEF serves every corner.
-$(VIEWS_LAYOUT) &: $(FINAL_GDS) flow/views_layout.tcl
+$(VIEWS_LAYOUT) &: $(VIEWS_GDS) flow/views_layout.tcl
 	mkdir -p $(VIEWS_WORK)
 	$(VIEWS_ENV) VIEWS=$(abspath $(VIEWS_DIR)) VIEWS_WORK=$(abspath $(VIEWS_WORK)) \
 	    $(VIEWS_SCRIPT) flow/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
@@ -37,7 +39,7 @@ $(VIEWS_LAYOUT) &: $(FINAL_GDS) flow/views_layout.tcl
 
 # Scan chains, traced from the scan input bus to the scan output bus
 VIEWS_SCAN_PORTS := scan_in scan_out
-$(VIEWS_SCAN): $(FINAL_GDS) flow/views_scan.tcl flow/libraries.tcl
+$(VIEWS_SCAN): $(VIEWS_GDS) flow/views_scan.tcl flow/libraries.tcl
 	mkdir -p $(VIEWS_WORK)
 	$(VIEWS_ENV) SCAN_CHAINS=$(abspath $@) SCAN_INPUT=$(word 1,$(VIEWS_SCAN_PORTS)) SCAN_OUTPUT=$(word 2,$(VIEWS_SCAN_PORTS)) \
 	    $(VIEWS_SCRIPT) flow/views_scan.tcl > $(VIEWS_WORK)/scan.log 2>&1 \
@@ -67,8 +69,8 @@ $(VIEWS_DIR)/goshawk_mfb_%.sdc: constraints/%.sdc constraints/interface.sdc $(VI
 # netlist. Words: the folder of the views
 VIEWS_CELL_LIBERTY := $(foreach vt,LVT SLVT,$(VIEWS_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     $(VIEWS_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-views_check = python3 flow/check_views.py --def $(FINAL_DEF) \
-    --gds $(FINAL_GDS) $(1)/goshawk_mfb.gds \
+views_check = python3 flow/check_views.py --def $(VIEWS_DEF) \
+    --gds $(VIEWS_GDS) $(1)/goshawk_mfb.gds \
     --lef $(1)/goshawk_mfb.lef --tech-lef $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef --supply-layer M9 \
     --netlist $(1)/goshawk_mfb.v --spef $(1)/goshawk_mfb.spef \
     --scan $(1)/goshawk_mfb_scan.tsv --scan-ports $(VIEWS_SCAN_PORTS) --cell-liberty $(VIEWS_CELL_LIBERTY) \
