@@ -101,7 +101,7 @@ eco-final: $(ECO_FINAL_GDS)
 eco-config-check:
 	python3 eco/check_config.py signoff/goshawk_mfb.toml $(ECO_CONFIG)
 
-eco-signoff: $(ECO_FINAL_GDS) $(ECO_NETLIST) $(ECO_DESIGN) eco-config-check
+eco-signoff: $(ECO_FINAL_GDS) $(ECO_NETLIST) $(ECO_DESIGN) eco-config-check eco-vectors
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Hand-off views of the ECO, made and checked as 1.0's are
@@ -160,7 +160,7 @@ eco-congestion: $(ECO_FINAL_GDS)
 # groups that need only the sources, and the equivalence of its final
 # netlist with the patched RTL
 .PHONY: eco-signoff-ci eco-ci
-eco-signoff-ci: $(ECO_SRC)/applied $(ECO_DESIGN)
+eco-signoff-ci: $(ECO_SRC)/applied $(ECO_DESIGN) eco-vectors
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco-ci
 
 eco-ci: eco-config-check eco-model-test eco-vectors eco-signoff-ci eco-equivalence

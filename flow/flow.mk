@@ -180,8 +180,9 @@ early: $(PLACED_DEF)
 	signoff run signoff/goshawk_mfb.toml --early $(PLACED_DEF)
 
 # Sign-off: the whole run on the final layout, then the project's own
-# sign-off checks, which are make targets. Both run to the end; either
-# failing fails the target.
+# sign-off checks, which are make targets, first for release 1.0 and then
+# for the ECO of release 1.1 (eco/eco.mk). All run to the end, one after
+# the other; any failing fails the target.
 SIGNOFF_SCRIPTS ?= own-signoff
 SIGNOFF_JOBS ?= $(FLOW_THREADS)
 SIGNOFF_ARGS ?=
@@ -189,6 +190,7 @@ signoff: $(FINAL_GDS) $(NETLIST)
 	status=0; \
 	signoff run signoff/goshawk_mfb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS) || status=1; \
+	$(MAKE) --no-print-directory eco-signoff eco-own-signoff || status=1; \
 	exit $$status
 
 # Timing alone between layouts
