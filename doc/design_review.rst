@@ -109,3 +109,153 @@ that covers it.
      - The specification fixes Q2.16: 1.0 is ``0x10000`` and the lanes drop
        16 bits.
      - ``workload``, ``solver_limits``
+
+Release 1.1: the command clamp
+------------------------------
+
+The clamp's change to the specification and the plan of its ECO
+(doc/eco.rst) were reviewed on their own, before the ECO was built, by
+working cases at the limits, errors and mode changes through them. The
+fixes went into the specification, the interface and the ECO plan, and the
+tests into the ``clamp`` and ``ring`` runs of the patched testbench. Run
+phases are named as the testbench prints them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - A pair of 20000 and -20000 leaves, no beat follows, and the limit is
+       then written to 1000. The interface said that every pair on
+       ``cmd_data`` from the write's acknowledge on has the new setting,
+       which a held pair does not.
+     - medium
+     - The interface and the specification give the rule for pairs that
+       leave with ``cmd_valid`` high; a held pair keeps its value. The first
+       new pair is the first that the output register loads at or after
+       ``W + 1``.
+     - ``clamp`` (held pair)
+   * - C2
+     - If the output register or the flag loaded under a wider condition
+       than ``stage_valid[6]``, a limit write between beats would change a
+       held pair or set the flag for a command that never left.
+     - medium
+     - None needed: in 1.0 the output register loads only with
+       ``stage_valid[6]``, and the flag's set term is ``clamp_enable`` and
+       ``stage_valid[6]`` and a command outside the range. The specification
+       says that only a command that leaves can set the flag.
+     - ``clamp`` (dropped beats, flag), equivalence
+   * - C3
+     - A command that left unclamped under ``L`` = 2000 returns from the
+       history as ``cmd[n-1]`` after the limit changed to 500. Clamped again,
+       it would change the next frame's history word and POL values.
+     - medium
+     - The specification states that the clamp acts once, ahead of the
+       output register, and that dropped write-backs keep the older word as
+       in 1.0.
+     - ``clamp`` (history words read back)
+   * - C4
+     - A core reset turns the clamp off as the loop restarts, and the
+       specification did not say whether a register write during the init
+       sweep acts before the first frame.
+     - low
+     - Kept: the reset values keep 1.0's behaviour. The specification says
+       that writes wait for the end of the sweep and that software arms the
+       clamp before the first frame start and after every core reset.
+     - ``clamp`` (core reset, writes during the sweep)
+   * - C5
+     - A write of 32768 (0x8000) to ``COMMAND_LIMIT`` keeps bits 14:0 and
+       sets ``L`` to 0, which makes every command 0.
+     - low
+     - The specification gives the example.
+     - ``clamp`` (registers)
+   * - C6
+     - ``CONTROL`` holds both enables, so software written for 1.0 that
+       writes 1 to start adaptation turns the clamp off.
+     - low
+     - The specification asks for a read-modify-write of ``CONTROL`` and for
+       the limit to be written before the enable.
+     - ``ring``, ``clamp`` (registers)
+   * - C7
+     - "The register operation" in the plan had two readings, and a partial
+       decode would let operations 9 and 10, or ``READ_STAGE`` and
+       ``READ_SRAM`` with address 0x0D, 0x00 or 0x08, change.
+     - medium
+     - The plan compares the operation on all four bits and the index on
+       all eight, and confirms that 1.0 loads zero data with ``ERROR``.
+     - ``clamp`` (decode table), ``ring``, equivalence
+   * - C8
+     - Clearing the code's high bit gives ``OK`` only from ``ERROR``; an
+       ``ABORTED`` or a held result word could change.
+     - medium
+     - The plan gives the encoding. Only a ``READ_REG`` or ``WRITE_REG`` of
+       0x0D, which always ends with ``ERROR`` in 1.0, is masked, in the
+       execute state, which ``ABORTED`` never comes from; the result word
+       holds in reset.
+     - ``clamp`` (held result), equivalence
+   * - C9
+     - Write strobes taken from the state and command alone could load the
+       limit for a ``WRITE_STAGE`` of 13 or an operation 10, which end with
+       ``ERROR``, or clear the flag on a ``WRITE_SRAM`` whose data has bit 4
+       set.
+     - medium
+     - The strobes are 1.0's register write with the index compared on all
+       bits; a ``WRITE_REG`` stays one cycle in the execute state, so the
+       strobe falls on the edge that loads the result.
+     - ``clamp`` (strobes), equivalence
+   * - C10
+     - "Every functional load" of a round register was not defined, so a
+       shared buffer or a scan link could move with the clamp.
+     - medium
+     - Each round register drives one inverter into the output register's
+       cone and a scan link; the ECO moves the inverter, keeps the link, and
+       lists both in its log.
+     - equivalence, scan shift simulation of the ECO netlist
+   * - C11
+     - The clamp lengthens the E6 to E7 path, new sinks change 1.0's clock
+       leaves, and a hold miss on the enable path would move the split one
+       pair earlier.
+     - medium
+     - Sign-off times every path at every corner with the ECO in; setup
+       and hold were compared with 1.0's.
+     - sign-off (slack, clocks), own clock-tree check
+   * - C12
+     - The patch's flops could reset otherwise than 1.0's, be made scan
+       flops after legalization, or change the chains that the chip's test
+       program expects.
+     - low
+     - The flops are SDFH scan flops with a synchronous reset from the
+       start, like 1.0's, and the integration notes give the new chain
+       lengths. No ATPG was run, for 1.0 or 1.1.
+     - scan shift simulation, views check
+   * - C13
+     - The plan did not say how the patch's registers pair with the patched
+       RTL's, and nothing compared the ECO with 1.0 with the clamp off.
+     - low
+     - The patch's flops take the names that the patched RTL's synthesis
+       gives them. The clamp-off comparison is by simulation: the eleven 1.0
+       runs pass on the patched RTL and in sign-off's gate-level runs of the
+       ECO netlist. No formal compare against 1.0 with the enable held at 0
+       was run.
+     - equivalence, gatesim
+   * - C14
+     - Fill removal could take taps or decaps, the abstract or the timing
+       model could change under the chip, and legalization could move new
+       cells far from their pins.
+     - low
+     - Taps stay, and decaps come back with the fill. The ECO's LEF equals
+       1.0's, and its timing models were compared with 1.0's arc by arc
+       (run record).
+     - views check, run record
+   * - C15
+     - The edge ``W`` and the flag's edge are not visible at the ports.
+     - note
+     - The clamp case makes both visible: background writes with windows,
+       a single split at one pair for both lanes, and clears timed against
+       a clamped pair on either side of ``W``.
+     - ``clamp``

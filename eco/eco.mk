@@ -69,7 +69,7 @@ $(ECO_PATCH_CELLS): $(ECO_PATCH_NETLIST) eco/clamp_connections.tsv flow/eco_cell
 # Layout: the patch added to 1.0's final database and routed, then the
 # flow's ECO round on extracted wires, then fill and the final database
 ECO_ENV = FLOW_HOME=$(FLOW_HOME) SDC=$(abspath constraints/flow.sdc)
-$(ECO_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_PATCH_CELLS) flow/eco_clamp.tcl flow/libraries.tcl flow/pre_global_route.tcl
+$(ECO_RESULTS)/5_2_drt.odb: $(FINAL_GDS) $(ECO_PATCH_CELLS) flow/eco_clamp.tcl flow/libraries.tcl flow/pre_global_route.tcl
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/reports
 	cp $(FLOW_RESULTS)/slices.tsv $(FLOW_RESULTS)/sram_clocks.tsv $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
 	$(ECO_ENV) DATABASE=$(FLOW_RESULTS)/6_final.odb ECO_DATABASE=$@ PATCH_CELLS=$(abspath $(ECO_PATCH_CELLS)) \
@@ -164,3 +164,17 @@ eco-signoff-ci: $(ECO_SRC)/applied $(ECO_DESIGN) eco-vectors
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco-ci
 
 eco-ci: eco-config-check eco-model-test eco-vectors eco-signoff-ci eco-equivalence
+
+# Slack of the rewired and new paths in 1.0 and the ECO, at SS (setup) and
+# FF (hold), on the extraction of each one's last whole sign-off
+.PHONY: eco-paths
+eco-paths:
+	for release in goshawk_mfb:base goshawk_mfb-clamp:clamp; do \
+	    for corner in SS:slow FF:fast; do \
+	        echo "$${release%%:*} $${corner%%:*}"; \
+	        CORNERS=$${corner##*:} CORNER=$${corner%%:*} SDC=$(abspath constraints/flow.sdc) FLOW_HOME=$(FLOW_HOME) \
+	            DATABASE=$(FLOW_WORK)/results/asap7/goshawk_mfb/$${release##*:}/6_final.odb \
+	            SPEF=build/signoff/$${release%%:*}/parasitics/$${corner%%:*}.spef \
+	            $(LAYOUT_SCRIPT) eco/report_paths.tcl 2>&1 | grep -E '^paths:|rror' || exit 1; \
+	    done; \
+	done
