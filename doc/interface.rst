@@ -482,9 +482,12 @@ and ignore writes.
      - the init sweep is running
 
 Register writes take effect in the cycle after the command is executed.
-The first command that a new ``clamp_enable`` or ``COMMAND_LIMIT`` acts on is
-given in the specification (`Command clamp`); every command pair on
-``cmd_data`` from the first cycle of the write's acknowledge on has it.
+A new ``clamp_enable`` or ``COMMAND_LIMIT`` applies to the command pairs
+that the output register loads after the write is executed (specification,
+`Command clamp`). A pair that leaves with ``cmd_valid`` high in or after the
+first cycle of the core's acknowledge of the write has the new setting, and
+a pair held on ``cmd_data`` while ``cmd_valid`` is low keeps the value that
+it left with.
 ``LOADING`` is read by the solver at the start of each mode and the default
 taps whenever they are written to a macro.
 

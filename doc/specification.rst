@@ -150,11 +150,13 @@ saturated command of a lane::
   bit, whatever ``COMMAND_LIMIT`` holds.
 * ``L`` of 0 makes every command 0. ``L`` of 0x7FFF passes every value but
   -32768, which becomes -32767, since the range is symmetric.
+* Only bits 14:0 of a write are kept, so a write of 0x8000 sets ``L`` to 0.
 * A command is clamped when the clamp is on and ``c`` lies outside ``-L`` to
   ``L``, that is when the clamp changes its value. Each clamped command of
   either lane sets ``STATUS.command_clamped`` (bit 4, sticky, write 1 to
   clear). As for the other flags, a set in the same cycle as a clear wins.
-  With the clamp off the flag is never set.
+  Only a command that leaves with ``cmd_valid`` high can set the flag, and
+  with the clamp off the flag is never set.
 
 The clamped command is the command that the mirror applies, so it is the
 command everywhere after the clamp: on ``cmd_data``, in bits 111:96
@@ -162,29 +164,45 @@ command everywhere after the clamp: on ``cmd_data``, in bits 111:96
 the POL value of two frames later, ``pol[n+2] = sat16(res + cmd[n])``, and in
 every lag product that the statistics unit forms from those POL values. A
 clamp thus changes the later frames' commands and statistics, and the model
-and the testbench follow the clamped value.
+and the testbench follow the clamped value. The clamp acts once, ahead of the
+output register. A command that comes back from the history as ``cmd[n-1]``
+is not clamped again, even when the setting has changed since it left, and a
+pair held on ``cmd_data`` while ``cmd_valid`` is low keeps the value that it
+left with. Where a short frame's write-back is dropped, the history keeps the
+older word as before, and later POL values use the commands in that word.
 
 The clamp lies between the round register (E6) and the output register (E7),
-and adds no stage: the latency stays 8 cycles and a frame still takes 128
-cycles. It reads ``clamp_enable`` and ``COMMAND_LIMIT`` as they stand when
-the output register samples, so both commands of a pair always see the same
-setting. A register write takes effect at the clock edge ``W`` at which the
+and adds no stage: the latency stays 8 cycles and a frame of consecutive
+beats still takes 128 cycles. It reads ``clamp_enable`` and
+``COMMAND_LIMIT`` as they stand when the output register samples, so both
+commands of a pair always see the same setting. A register write takes effect at the clock edge ``W`` at which the
 command executor loads the register, which is the edge that ends the write
 command's execute cycle, the same edge that loads the result word:
 
 * the command pair that the output register loads at edge ``W`` itself, which
   is on ``cmd_data`` in the cycle after ``W``, still has the old setting;
-* the first pair with the new setting is the one that the output register
-  loads at the next edge ``W + 1``, the pair of the beat sampled at edge
-  ``W - 6``; every later pair has the new setting too;
-* the acknowledge of the write command rises at ``W + 1``, so every command
-  pair on ``cmd_data`` from the first cycle of the acknowledge on has the new
-  setting.
+* the first pair with the new setting is the first that the output register
+  loads at or after the next edge ``W + 1``, which is the pair of the beat
+  sampled at edge ``W - 6`` if there is one; every later pair has the new
+  setting too;
+* the core raises the write command's acknowledge at ``W + 1`` (step 3 of the
+  handshake in `Ring and command execution`_), so every pair that leaves
+  with ``cmd_valid`` high in or after the first cycle of the acknowledge has
+  the new setting.
 
 A limit or enable written in the middle of a frame thus splits the frame at
-one pair. A core reset clears ``clamp_enable``, sets ``COMMAND_LIMIT`` to
-0x7FFF and clears ``command_clamped``; commands after it are not clamped until
-software turns the clamp on again. A ring reset keeps all three.
+one pair. ``CONTROL`` holds both ``adapt_enable`` and ``clamp_enable``, so
+software changes one of them by reading ``CONTROL`` and writing it back. To
+turn the clamp on with a new bound, software writes ``COMMAND_LIMIT`` first.
+
+A core reset clears ``clamp_enable``, sets ``COMMAND_LIMIT`` to 0x7FFF and
+clears ``command_clamped``, so that the block starts as release 1.0 does.
+Commands after it are not clamped until software turns the clamp on again.
+Register writes wait for the end of the init sweep like every ring command,
+so software that needs the clamp from the first frame writes
+``COMMAND_LIMIT`` and ``CONTROL`` after the sweep and before the first frame
+start, and again whenever it finds ``STATUS.core_reset_seen`` set. A ring
+reset keeps all three.
 
 History
 ~~~~~~~
