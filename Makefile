@@ -32,7 +32,7 @@ vectors-check:
 signoff-ci:
 	signoff run signoff/goshawk_mfb.toml --only lock,design,bench,coverage,mutants
 
-test: model-test vectors-check signoff-ci ci-flow equivalence early floorplan-check
+test: model-test vectors-check signoff-ci ci-flow equivalence early floorplan-check eco-ci
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/eco

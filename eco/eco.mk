@@ -38,17 +38,25 @@ eco-sources: $(ECO_SRC)/applied $(ECO_DESIGN)
 eco-model-test: $(ECO_SRC)/applied
 	$(PYTHON) $(ECO_SRC)/model/test_model.py
 
-# The patched generator writes every case again. With the clamp off the
-# seven cases of 1.0 must come out as committed, byte for byte.
+# The ECO's cases are committed in tests.patch, and the patched generator
+# must write them again as they stand. With the clamp off it must also write
+# 1.0's cases byte for byte: the six that the ECO keeps under their own
+# names, and 1.0's ring case as ring_1_0, since ring follows the 1.1 map.
+ECO_CASES_KEPT := adapt core_reset short_frames solver_limits tap_writes workload
 eco-vectors: $(ECO_SRC)/applied
-	$(PYTHON) $(ECO_SRC)/tests/gen_cases.py
+	$(PYTHON) $(ECO_SRC)/tests/gen_cases.py --check
+	$(PYTHON) $(ECO_SRC)/tests/gen_cases.py > /dev/null
 	status=0; \
-	for file in tests/cases/*.scn tests/cases/*.exp; do \
-	    cmp -s $$file $(ECO_SRC)/$$file || { echo "eco-vectors: $(ECO_SRC)/$$file differs from 1.0's"; status=1; }; \
+	for pair in $(foreach name,$(ECO_CASES_KEPT),$(name):$(name)) ring:ring_1_0; do \
+	    for suffix in scn exp; do \
+	        committed=tests/cases/$${pair%%:*}.$$suffix; \
+	        written=$(ECO_SRC)/tests/cases/$${pair##*:}.$$suffix; \
+	        cmp -s $$committed $$written || { echo "eco-vectors: $$written differs from 1.0's $$committed"; status=1; }; \
+	    done; \
 	done; \
 	test -s $(ECO_SRC)/tests/cases/clamp.scn -a -s $(ECO_SRC)/tests/cases/clamp.exp || { echo "eco-vectors: no clamp case"; status=1; }; \
 	exit $$status
-	@echo "eco-vectors: the 1.0 cases are unchanged and the clamp case is written"
+	@echo "eco-vectors: 1.0's cases are unchanged, ring_1_0 equals 1.0's ring, and the clamp case is current"
 
 # Synthesis of the patched RTL: the netlist that equivalence holds the ECO to
 $(ECO_NETLIST): $(ECO_SRC)/applied tools/synth.tcl constraints/flow.sdc constraints/interface.sdc

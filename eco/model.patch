@@ -1,3 +1,4 @@
+Binary files a/model/__pycache__/goshawk_model.cpython-311.pyc and b/model/__pycache__/goshawk_model.cpython-311.pyc differ
 diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
 --- a/model/goshawk_model.py
 +++ b/model/goshawk_model.py
@@ -9,7 +10,7 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
  
  # Macros by ring target
  HIST_A0 = 0
-@@ -58,13 +59,27 @@
+@@ -58,13 +59,28 @@
  INPUT_DROPPED = 1
  STATS_OVERRUN = 2
  CORE_RESET_SEEN = 3
@@ -29,15 +30,16 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
 +MASK_LIMIT = 0x7FFF
 +
 +# Register map of each release: CONTROL bits, STATUS flags that a write
-+# clears, and whether COMMAND_LIMIT exists
++# clears, whether COMMAND_LIMIT exists, and the result data bits that a
++# command ending with ERROR never carries
 +RELEASES = {
-+    "1.0": {"control": 0x1, "flags": 0xF, "limit": False},
-+    "1.1": {"control": 0x3, "flags": 0x1F, "limit": True},
++    "1.0": {"control": 0x1, "flags": 0xF, "limit": False, "error_clear": 0},
++    "1.1": {"control": 0x3, "flags": 0x1F, "limit": True, "error_clear": MASK_LIMIT},
 +}
  
  # A pass ends at most 9 + 16 + 528 cycles after its frame's last beat, so
  # 600 idle cycles always see it done, and a frame start after at most 100
-@@ -89,6 +104,10 @@
+@@ -89,6 +105,10 @@
  RING_MIN_CYCLES = 300
  RING_REQUEST_CYCLES = 1200
  
@@ -48,7 +50,7 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
  
  class ScenarioError(Exception):
      """The scenario makes an outcome depend on timing that is not certain."""
-@@ -122,12 +141,19 @@
+@@ -122,12 +142,19 @@
      return (op & 0xF) << 44 | (target & 0xF) << 40 | (address & 0xFF) << 32 | (data & MASK32)
  
  
@@ -70,7 +72,7 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
  
      new = pol & MASK16
      new |= (old & ((1 << 80) - 1)) << 16
-@@ -141,17 +167,23 @@
+@@ -141,17 +168,23 @@
  
  
  class Command:
@@ -97,7 +99,7 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
          self.cycle = 0
          self.commands = []
          self.staging = 0
-@@ -167,6 +199,7 @@
+@@ -167,6 +200,7 @@
  
      def _reset_core(self):
          self.control = 0
@@ -105,7 +107,7 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
          self.batch_length = RESET_BATCH_LENGTH
          self.loading = RESET_LOADING
          self.default_taps = list(RESET_TAPS)
-@@ -183,6 +216,7 @@
+@@ -183,6 +217,7 @@
  
          # Init sweep
          self.history = [[0] * 64 for _ in range(4)]
@@ -113,7 +115,7 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
          init_word = tap_word(RESET_TAPS, RESET_TAPS)
          self.taps = [init_word] * 256
          self.acc_lo = [0] * 256
-@@ -247,6 +281,8 @@
+@@ -247,6 +282,8 @@
              raise ScenarioError("residual port used before the first ring command")
          cycle = self.cycle
          self.cycle += 1
@@ -122,7 +124,7 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
          self._retire_writebacks(cycle + 1)
          self._advance_pass(cycle)
          if not valid:
-@@ -348,23 +384,116 @@
+@@ -348,23 +385,116 @@
          address = pair & 63
          self._collide(read_edge, macro, certain)
          old = self.history[macro][address]
@@ -130,7 +132,7 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
          taps = self.taps[self.active_set * PAIRS + pair]
 +        limit = self._limit(self.control, self.command_limit)
 +        phase = self._write_phase(cycle)
- 
++
 +        output, new, clamped = self._pair(data, old, taps, limit)
 +        alternative = None
 +        new_alternative = None
@@ -166,7 +168,7 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
 +        return command
 +
 +    # Command clamp
-+
+ 
 +    def _limit(self, control, command_limit):
 +        return command_limit if control >> CLAMP_ENABLE & 1 else None
 +
@@ -248,7 +250,7 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
  
      def _collide(self, read_edge, macro, certain):
          kept = []
-@@ -380,6 +509,11 @@
+@@ -380,6 +510,11 @@
          for writeback in sorted(self.writebacks, key=lambda item: item["edge"]):
              if before_edge is None or writeback["edge"] < before_edge:
                  self.history[writeback["macro"]][writeback["address"]] = writeback["word"]
@@ -260,7 +262,7 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
              else:
                  kept.append(writeback)
          self.writebacks = kept
-@@ -515,14 +649,39 @@
+@@ -515,14 +650,39 @@
          target = (word >> 40) & 0xF
          address = (word >> 32) & 0xFF
          shadow_write = op == WRITE_SRAM and target == TAPS and address >> 7 != self.active_set
@@ -301,7 +303,7 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
          self.background = None
          self._settle()
          if background["result"] is not None:
-@@ -591,7 +750,10 @@
+@@ -591,7 +751,10 @@
  
      def _read_sram(self, target, address):
          self.staging = self._macro(target)[address] & ((1 << MACRO_BITS[target]) - 1)
@@ -313,16 +315,24 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
  
      def _write_sram(self, target, address):
          if not self._sram_certain(target, address):
-@@ -599,6 +761,8 @@
+@@ -599,6 +762,16 @@
          if self.staging_known != 0xFF:
              raise ScenarioError("ring write of a staging register that is not certain")
          self._macro(target)[address] = self.staging & ((1 << MACRO_BITS[target]) - 1)
 +        if target <= HIST_B1:
 +            self.history_open.pop((target, address), None)
++
++    def error_clear_bits(self):
++        """Result data bits that read zero after ERROR, whose data is otherwise open.
++
++        The clamp's registers reach the result data (bits 14:0) only through a
++        READ_REG of their own index, so an ERROR never shows them.
++        """
++        return self.register_map["error_clear"]
  
      def status(self):
          value = self.flags
-@@ -617,7 +781,7 @@
+@@ -617,7 +790,7 @@
          if DEFAULT_TAP0 <= index < DEFAULT_TAP0 + 5:
              return OK, self.default_taps[index - DEFAULT_TAP0]
          if index == STATUS:
@@ -331,7 +341,7 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
                  return OK, None
              return OK, self.status()
          if index == FALLBACK_COUNT:
-@@ -628,11 +792,13 @@
+@@ -628,11 +801,13 @@
              return OK, self.batch_count
          if index == SOLVER_PAIR:
              return OK, None if self.solver_running else self.solver_pair
@@ -346,7 +356,7 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
          elif index == BATCH_LENGTH:
              self.batch_length = data & MASK16
          elif index == LOADING:
-@@ -644,12 +810,14 @@
+@@ -644,12 +819,14 @@
                  raise ScenarioError("default taps written while the solver runs")
              self.default_taps[index - DEFAULT_TAP0] = data & MASK18
          elif index == STATUS:
@@ -362,7 +372,7 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
          elif index == FALLBACK_COUNT:
              if self.solver_running:
                  raise ScenarioError("FALLBACK_COUNT cleared while the solver runs")
-@@ -657,6 +825,8 @@
+@@ -657,6 +834,8 @@
          elif index == FRAME_ERROR_COUNT:
              self.frame_error_count = 0
              self.uncertain.discard("frame_error_count")
@@ -416,7 +426,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
                       command_word(READ_STAGE, address=8),
                       command_word(READ_SRAM, target=7),
                       command_word(WRITE_SRAM, target=0, address=64),
-@@ -395,5 +397,161 @@
+@@ -395,5 +397,166 @@
          self.assertEqual(model.ring(command_word(READ_STAGE, address=4)), (OK, 0))
  
  
@@ -512,6 +522,11 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +        self.assertEqual(ring(before, READ_REG, address=COMMAND_LIMIT)[0], ERROR)
 +        ring(before, WRITE_REG, address=CONTROL, data=0xFFFFFFFF)
 +        self.assertEqual(ring(before, READ_REG, address=CONTROL), (OK, 1))
++
++    # Seen to fail with the clear bits of release 1.1 set to 0x12, bits 1 and 4 alone.
++    def test_error_data_clear_of_clamp_fields(self):
++        self.assertEqual(fresh_model().error_clear_bits(), 0x7FFF)
++        self.assertEqual(GoshawkModel("1.0").error_clear_bits(), 0)
 +
 +    # Seen to fail with COMMAND_LIMIT expected to keep 7 through the core reset.
 +    def test_core_reset_clears_the_clamp(self):

@@ -265,7 +265,16 @@ diff -ruN a/tb/goshawk_mfb_tb.sv b/tb/goshawk_mfb_tb.sv
              else if (line_to_expected[line] >= 0)
                  fail($sformatf("%s names line %0d twice", expected_path, line));
              else
-@@ -947,6 +1057,46 @@
+@@ -941,12 +1051,55 @@
+         else if (!entry[72] && data !== entry[31:0])
+             fail($sformatf("line %0d: %s %h returned %h, expected %h", index - 1, what,
+                            scenario[index - 1][63:0], data, entry[31:0]));
++        else if ((data & entry[63:32]) != 32'h0)
++            fail($sformatf("line %0d: %s %h returned %h, which has bits of %h set", index - 1, what,
++                           scenario[index - 1][63:0], data, entry[63:32]));
+     endtask
+ 
+     task automatic wait_background();
          wait (!async_busy);
      endtask
  
@@ -312,7 +321,7 @@ diff -ruN a/tb/goshawk_mfb_tb.sv b/tb/goshawk_mfb_tb.sv
      task automatic run_case(input string name);
          logic [95:0] entry;
          logic  [7:0] operation;
-@@ -977,6 +1127,8 @@
+@@ -977,6 +1130,8 @@
                  if (line_to_expected[index] >= 0)
                      expect_command(expected[line_to_expected[index]][31:0], expected[line_to_expected[index]][63],
                                     line_to_expected[index], -1, index);
@@ -321,7 +330,7 @@ diff -ruN a/tb/goshawk_mfb_tb.sv b/tb/goshawk_mfb_tb.sv
                  index++;
              end else if (operation == OP_IDLE) begin
                  drive_idle(int'(argument));
-@@ -1002,6 +1154,8 @@
+@@ -1002,6 +1157,8 @@
                  async_command = payload;
                  async_line = index;
                  async_busy = 1'b1;
@@ -330,7 +339,7 @@ diff -ruN a/tb/goshawk_mfb_tb.sv b/tb/goshawk_mfb_tb.sv
                  fork
                      begin
                          ring_command(async_command, async_code, async_data);
-@@ -1015,6 +1169,11 @@
+@@ -1015,6 +1172,11 @@
                  wait_background();
                  check_expect_entry(index + 1, async_code, async_data,
                                     $sformatf("RING_ASYNC of line %0d", async_line));
@@ -342,7 +351,7 @@ diff -ruN a/tb/goshawk_mfb_tb.sv b/tb/goshawk_mfb_tb.sv
                  async_line = -1;
                  index += 2;
              end else if (operation == OP_RESET_RING) begin
-@@ -1043,7 +1202,7 @@
+@@ -1043,7 +1205,7 @@
          drive_idle(4 * LATENCY);
  
          for (int i = 0; i < expected_count; i++)
@@ -351,11 +360,12 @@ diff -ruN a/tb/goshawk_mfb_tb.sv b/tb/goshawk_mfb_tb.sv
                  fail($sformatf("expected command of line %0d (%h) seen %0d times", int'(expected[i][62:32]),
                                 expected[i][31:0], expected_hits[i]));
      endtask
-@@ -1695,6 +1854,168 @@
+@@ -1695,6 +1857,281 @@
          reg_expect(REG_STATUS, 32'(model_active_set) << ACTIVE_SET, "STATUS after the swap");
      endtask
  
-+    // Clamp run: the generated case, then the flag's clear against a clamped command at the write's edge
++    // Clamp run: the generated case, clamp writes around the init sweep, then the flag's clear against a
++    // clamped command at the write's edge
 +
 +    localparam int TAIL_LIMIT         = 1000;
 +    localparam int CLEAR_UPDATE_DELAY = 6;
@@ -491,6 +501,117 @@ diff -ruN a/tb/goshawk_mfb_tb.sv b/tb/goshawk_mfb_tb.sv
 +                           reached[0], reached[1], reached[2]));
 +    endtask
 +
++    // A clamp write whose request reaches the core inside the init sweep, after its fourth cycle, waits
++    // for the sweep to end. Beats during the sweep are dropped meanwhile and set no flag.
++    localparam int SWEEP_UPDATE_DELAY = 100;
++    localparam int SWEEP_BEATS        = 200;
++
++    task automatic clamp_write_in_sweep(input logic [7:0] index, input logic [31:0] value);
++        logic [63:0] unused;
++        logic [63:0] word;
++
++        ring_acquire();
++        ring_update_ignored_seen = 1'b0;
++        ring_exchange(ring_word(CMD_WRITE_REG, 4'd0, index, value), unused);
++        core_reset(8, 1'b0);
++        fork
++            for (int i = 0; i < SWEEP_BEATS; i++)
++                drive_cycle(1'b1, i % 32 == 0, 32'hB1E0_4E20);
++            begin
++                repeat (SWEEP_UPDATE_DELAY)
++                    @(negedge clk);
++                ring_update_step();
++                ring_poll(RING_POLL_LIMIT, word);
++                ring_release();
++            end
++        join
++        if (word[33:32] !== RESULT_OK || word[31:0] !== 32'h0 || ring_update_ignored_seen)
++            fail($sformatf("WRITE_REG %h raised during the init sweep ended with %0d/%h", index, word[33:32],
++                           word[31:0]));
++        if (index == REG_CONTROL)
++            model_clamp_enable = value[1];
++        if (index == REG_COMMAND_LIMIT)
++            model_command_limit = value[14:0];
++
++        wait_init_done();
++        reg_expect(REG_STATUS, (32'h1 << CORE_RESET_SEEN) | (32'h1 << INPUT_DROPPED),
++                   "STATUS after beats in the sweep");
++        reg_write(REG_STATUS, (32'h1 << CORE_RESET_SEEN) | (32'h1 << INPUT_DROPPED));
++    endtask
++
++    // The history is zero after the reset and the taps are unity, so each command is its residual
++    // clamped. Only the first pair goes beyond the limit.
++    task automatic drive_first_frame(input logic [31:0] first_pair);
++        logic [15:0] residual [2];
++        for (int pair = 0; pair < 128; pair++) begin
++            if (pair == 0)
++                residual = '{first_pair[15:0], first_pair[31:16]};
++            else
++                residual = '{16'(random_below(1001) - 500), 16'(random_below(1001) - 500)};
++            drive_model_beat(pair, residual[0], residual[1], 1'b0);
++        end
++        drive_idle(2 * LATENCY);
++    endtask
++
++    // A result word already captured keeps its value when the flag is set after it
++    task automatic recapture_status(input logic [31:0] status);
++        logic [63:0] word;
++        ring_acquire();
++        for (int i = 0; i < 2; i++) begin
++            ring_read_capture(word);
++            if (word[RESULT_NEW] || word[33:32] !== RESULT_OK || word[31:0] !== status)
++                fail($sformatf("capture %0d without an update reads %h, expected %h with result_new clear", i + 1,
++                               word[35:0], status));
++        end
++        ring_release();
++    endtask
++
++    // A request already standing when the core reset ends is answered ABORTED, also for COMMAND_LIMIT,
++    // whose ERROR of release 1.0 became OK by clearing the code's high bit
++    task automatic clamp_write_aborted();
++        logic [63:0] unused;
++        logic [63:0] word;
++
++        ring_acquire();
++        ring_exchange(ring_word(CMD_WRITE_REG, 4'd0, REG_COMMAND_LIMIT, 32'h0000_0123), unused);
++        fork
++            core_reset(16, 1'b0);
++            begin
++                repeat (2)
++                    @(negedge clk);
++                ring_update_step();
++            end
++        join
++        ring_poll(RING_POLL_LIMIT, word);
++        ring_release();
++        if (word[33:32] !== RESULT_ABORTED)
++            fail($sformatf("WRITE_REG %h held across a core reset ended with code %0d, expected ABORTED",
++                           REG_COMMAND_LIMIT, word[33:32]));
++        wait_init_done();
++        reg_expect(REG_COMMAND_LIMIT, 32'h0000_7FFF, "COMMAND_LIMIT after an aborted write");
++    endtask
++
++    task automatic run_sweep_writes();
++        logic [31:0] status;
++
++        // Enable written during the sweep, limit at its reset value: -32768 leaves as -32767
++        clamp_write_in_sweep(REG_CONTROL, 32'h2);
++        reg_expect(REG_CONTROL, 32'h2, "CONTROL written during the init sweep");
++        reg_read(REG_STATUS, status);
++        drive_first_frame({16'h8000, 16'h7FFF});
++        recapture_status(status);
++        reg_expect(REG_STATUS, 32'h1 << COMMAND_CLAMPED, "STATUS after a clamped first pair");
++
++        // Limit written during the sweep, the clamp turned on after it
++        clamp_write_in_sweep(REG_COMMAND_LIMIT, 32'h0000_03E8);
++        reg_expect(REG_COMMAND_LIMIT, 32'h0000_03E8, "COMMAND_LIMIT written during the init sweep");
++        reg_write(REG_CONTROL, 32'h2);
++        drive_first_frame({16'(-5000), 16'(5000)});
++        reg_expect(REG_STATUS, 32'h1 << COMMAND_CLAMPED, "STATUS after a clamped first pair");
++
++        clamp_write_aborted();
++    endtask
++
 +    task automatic run_clamp();
 +        run_case("clamp");
 +        if (error_count > 0)
@@ -504,6 +625,7 @@ diff -ruN a/tb/goshawk_mfb_tb.sv b/tb/goshawk_mfb_tb.sv
 +                fail($sformatf("clamp writes took effect %0d and %0d edges after their updates",
 +                               write_latency[0], write_latency[i]));
 +        watchdog_ns = $realtime + 500.0e3;
++        run_sweep_writes();
 +
 +        // Every register write takes effect at the edge that ends its execute cycle, so the sweep's
 +        // STATUS write is taken to act as many edges after its update as the case's clamp writes did
@@ -520,7 +642,7 @@ diff -ruN a/tb/goshawk_mfb_tb.sv b/tb/goshawk_mfb_tb.sv
      // Run selection
  
      initial begin : main
-@@ -1727,6 +2048,8 @@
+@@ -1727,6 +2164,8 @@
              run_both_resets();
          else if (test_name == "reload_solver")
              run_reload_solver();
