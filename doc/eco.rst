@@ -27,9 +27,15 @@ build/eco/src/:
    * - ``model.patch``
      - the same in the reference model
    * - ``tests.patch``
-     - the ``clamp`` case of the case generator
+     - the ``clamp`` case of the case generator, the ``ring`` case on the
+       1.1 register map, and the generated 1.1 cases themselves
    * - ``tb.patch``
-     - the testbench run ``clamp``
+     - the testbench run ``clamp``, with every case read from the copy
+
+The patched generator must write the committed 1.1 cases as they stand,
+and, with the clamp off, 1.0's cases byte for byte: the six that the ECO
+keeps, and 1.0's ring case under the name ``ring_1_0``, since the bench's
+``ring`` case follows the 1.1 register map (``make eco-vectors``).
 
 Synthesis of the patched RTL, with 1.0's script and settings, gives the
 netlist that equivalence judges the ECO against. It is not placed.

@@ -395,6 +395,42 @@ What the chip provides
 * No signal on M8 or M9 over the macro: both layers are the block's supply
   mesh.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the command clamp (specification, Command clamp;
+interface, Registers) as an ECO on the layout above (doc/eco.rst, run L67).
+Every 1.0 cell, pin and port stays where it was, so the chip's floorplan,
+pins and routing over the block need no change. ``make views`` writes the
+1.1 views under build/eco/views and checks them as 1.0's are.
+
+.. list-table:: What changes for the chip in release 1.1 (L67)
+   :header-rows: 1
+
+   * - view or figure
+     - change
+   * - LEF
+     - none: equal to 1.0's byte for byte
+   * - GDS, netlist, SPEF
+     - 304 cells added in free sites of the band, none moved or resized;
+       450 nets routed anew on M2 to M7
+   * - Liberty
+     - same pins and arcs; the clock's insertion moves by up to 10.2 ps at
+       SS, ``scan_out[5]``'s clock-to-output by up to 34.2 ps at SS (chain 5
+       ends on a lane-0 round register that now also drives the clamp),
+       every other arc by less than 11 ps
+   * - clock insertion, ``clk``
+     - mean 188.9 ps at SS and 120.7 ps at FF (1.0: 188.5 and 120.5)
+   * - scan chains
+     - 17 new flops: chain 2 holds 871 flops, so data now comes out of
+       ``scan_out[2]`` inverted, and chain 4 holds 886; the others keep
+       870 and 153. The chain description view gives the new order.
+   * - power and drop
+     - 42.09 mW at TT (1.0: 42.05 mW), 0.87% static drop per rail
+   * - software
+     - ``CONTROL`` bit 1, register 0x0D and ``STATUS`` bit 4; a core reset
+       turns the clamp off, and software re-arms it
+
 Known limits
 ------------
 

@@ -705,6 +705,18 @@ the tracks over the capacity for each draw, and setup and hold are draw 1's.
      - 19,430
      - 43,316
 
+   * - L67
+     - release 1.1: the command clamp as an ECO on L65's final database
+       (`l67_eco_clamp.rst`); recorded sign-off of both releases
+     - GDS, whole sign-off
+     - +43.4
+     - 0
+     - +18.7
+     - no increase (incremental; full route 4 on 4)
+     - 0
+     - -
+     - 43,620
+
 L12 repeats L10 from the floorplan on, at 8 threads, with the tree's options
 moved into the tools' make include: its final DEF is equal to L10's byte for
 byte, and so are those of L14 and L16, which rebuilt L12 after the trials L13

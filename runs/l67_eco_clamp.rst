@@ -7,6 +7,25 @@ final database of release 1.0 (run L65) as a functional ECO, built by
 the ECO of the commit that carries this record, unless a row names another
 run. L65's own database is rebuilt first and is equal to L65's byte for byte.
 
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` on this checkout rebuilt 1.0 from
+synthesis (its DEF equal to L65's byte for byte) and the ECO, and ran both
+sign-offs and both sets of the project's own checks in 28 minutes 14
+seconds::
+
+    SIGNOFF PASS goshawk_mfb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    own sign-off: PASS, 0 of 24 items fail
+    SIGNOFF PASS goshawk_mfb-clamp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    own sign-off: PASS, 0 of 24 items fail
+
+The record check wrote the ECO's figures to runs/signoff.csv. The ECO's
+figures: 43,620 placed cells (21.2% SLVT), 42.09 mW at TT (L65 42.05),
+0.87% static drop, setup +50.6 ps, hold +18.3 ps, mean clock arrival 188.9
+ps at SS and 120.7 ps at FF (L65 188.5 and 120.5), coverage 98.7% of lines
+and 97.8% of branches, mutants 29 of 30 and 19 of 20.
+
 Expected and measured size
 --------------------------
 
@@ -166,9 +185,9 @@ and passes once all 84 are checked.
      - new ECO windows
      - ECO windows so far
    * - whole sign-off (no seed)
-     - see below
-     - see below
-     - see below
+     - pass
+     - 0
+     - 41,912
      - 43
      - 43
      - 43
