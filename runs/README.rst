@@ -717,6 +717,18 @@ the tracks over the capacity for each draw, and setup and hold are draw 1's.
      - -
      - 43,620
 
+   * - L68
+     - ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit
+       e477dd7, release 1.1, both releases (`l68_release_signoff.rst`)
+     - GDS, whole sign-off
+     - +43.4
+     - 0
+     - +18.7
+     - as L67
+     - 0
+     - -
+     - 43,620
+
 L12 repeats L10 from the floorplan on, at 8 threads, with the tree's options
 moved into the tools' make include: its final DEF is equal to L10's byte for
 byte, and so are those of L14 and L16, which rebuilt L12 after the trials L13
