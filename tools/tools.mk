@@ -3,6 +3,9 @@
 # Synthesis
 SYNTHESIS_EXE := gatesyn
 SYNTHESIZE = $(SYNTHESIS_EXE) tools/synth.tcl
+# A constraints file that it cannot read is only a warning to it, and the
+# netlist is then mapped with no clock: that fails here. Words: result folder
+synthesis_check = ! grep -q '^worst slack none' $(1)/results.txt || { echo "synthesis: no clock was constrained (see $(1)/synth.log)"; exit 1; }
 
 # Place and route: the stock flow and the project's own layout scripts
 LAYOUT_EXE := /usr/local/bin/laypnr
