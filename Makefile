@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/scripts.mk
 include eco/eco.mk
+include grade/grade.mk
 
 # Reference model and vectors
 model-test:

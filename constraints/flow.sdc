@@ -1,7 +1,11 @@
 # Layout constraints: the functional mode with scan_en left free
 
-# Core clock
-create_clock -name clk -period 943 [get_ports clk]
+# Core clock: 943 ps, unless a speed grade's constraints set core_period
+# before they source this file
+if {![info exists core_period]} {
+    set core_period 943
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -17,7 +21,7 @@ set_input_delay {*}$core_edge 0 [get_ports scan_en]
 # scan_en is left free in the layout, so that the shift paths are timed at the
 # functional clocks and get their hold repair. It is static in each mode, so
 # its tree only has to settle within one core period, whichever clock takes it.
-set_max_delay 943 -from [get_ports scan_en]
+set_max_delay $core_period -from [get_ports scan_en]
 # A static pin has no hold check.
 set_false_path -hold -from [get_ports scan_en]
 

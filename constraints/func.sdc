@@ -1,7 +1,11 @@
 # Functional mode
 
-# Core clock
-create_clock -name clk -period 943 [get_ports clk]
+# Core clock: 943 ps, unless a speed grade's constraints set core_period
+# before they source this file
+if {![info exists core_period]} {
+    set core_period 943
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -1,4 +1,6 @@
-# Ports, derates and crossings shared by every mode, sourced after the clocks
+# Ports, derates and crossings shared by every mode, sourced after the clocks.
+# The bounds of one core period follow core_period, which the mode's file
+# sets (943 ps, or a speed grade's period).
 
 source /opt/signoff/sdc.tcl
 
@@ -45,7 +47,7 @@ set_output_delay {*}$ring_edge -min 0 [get_ports ring_out]
 # period.
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # An asynchronous pin can change at any time, so it has no hold check.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -53,11 +55,11 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # The request and the acknowledge each enter a 2-flop synchronizer. Their
 # wire is bounded to one core period, so that a change reaches the first
 # stage within one cycle of either clock.
-set_max_delay 943 -ignore_clock_latency -from [get_cells u_ring.request_q*] -to [get_cells u_cmd.u_request_sync.sync_first_q*]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_ring.request_q*] -to [get_cells u_cmd.u_request_sync.sync_first_q*]
 # The request has no hold relation to clk, whose edges it doesn't follow.
 set_false_path -hold -from [get_cells u_ring.request_q*] -to [get_cells u_cmd.u_request_sync.sync_first_q*]
 # Bounded like the request.
-set_max_delay 943 -ignore_clock_latency -from [get_cells u_cmd.acknowledge_q*] -to [get_cells u_ring.u_acknowledge_sync.sync_first_q*]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_cmd.acknowledge_q*] -to [get_cells u_ring.u_acknowledge_sync.sync_first_q*]
 # The acknowledge has no hold relation to ring_clk.
 set_false_path -hold -from [get_cells u_cmd.acknowledge_q*] -to [get_cells u_ring.u_acknowledge_sync.sync_first_q*]
 
@@ -65,12 +67,12 @@ set_false_path -hold -from [get_cells u_cmd.acknowledge_q*] -to [get_cells u_rin
 # stays stable until the core has seen the request through its synchronizer
 # and copied the command, which is at least two core cycles later. A bound of
 # one core period keeps the copy settled.
-set_max_delay 943 -ignore_clock_latency -from [get_cells u_ring.command_hold_q*] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_ring.command_hold_q*] -to [get_clocks clk]
 # The copy is taken while the holding register is stable, so no hold check.
 set_false_path -hold -from [get_cells u_ring.command_hold_q*] -to [get_clocks clk]
 # The result word is written only while the acknowledge is low and stays
 # stable until the ring has seen the acknowledge through its synchronizer and
 # copied the word. Bounded like the holding register.
-set_max_delay 943 -ignore_clock_latency -from [get_cells u_cmd.result_q*] -to [get_cells u_ring.result_q*]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_cmd.result_q*] -to [get_cells u_ring.result_q*]
 # The ring copies the word while it is stable, so no hold check.
 set_false_path -hold -from [get_cells u_cmd.result_q*] -to [get_cells u_ring.result_q*]

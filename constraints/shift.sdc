@@ -5,6 +5,12 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# The bounds of one core period in the shared constraints keep the
+# functional period: 943 ps, or a speed grade's
+if {![info exists core_period]} {
+    set core_period 943
+}
+
 # Ring clock
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [get_clocks ring_clk]

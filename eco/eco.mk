@@ -62,6 +62,7 @@ eco-vectors: $(ECO_SRC)/applied
 $(ECO_NETLIST): $(ECO_SRC)/applied tools/synth.tcl constraints/flow.sdc constraints/interface.sdc
 	mkdir -p $(ECO_SYNTH_DIR)
 	$(SYNTHESIZE) $(ECO_SYNTH_DIR) constraints/flow.sdc $(ECO_RTL_FILES) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+	$(call synthesis_check,$(ECO_SYNTH_DIR))
 
 eco-synth: $(ECO_NETLIST)
 

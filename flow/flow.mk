@@ -2,6 +2,11 @@
 
 FLOW_THREADS ?= 8
 FLOW_BUILD := build/flow
+# A speed grade builds in its own folder from its own settings and
+# constraints (grade/grade.mk); release 1.0 takes these.
+FLOW_CONFIG := flow/config.mk
+FLOW_SDC := constraints/flow.sdc
+FLOW_SIGNOFF_CONFIG := signoff/goshawk_mfb.toml
 FLOW_WORK := $(abspath $(FLOW_BUILD))/orfs
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/goshawk_mfb/base
 SYNTH_DIR := $(FLOW_BUILD)/synth
@@ -16,13 +21,14 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG
 # The netlist comes from the project's own synthesis. The stock flow is told
 # that its synthesis results are up to date, so that it never redoes them.
 STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+    DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) \
+    SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) LAYOUT_SDC=$(abspath $(FLOW_SDC)) \
     OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) \
     DONT_USE_CELLS="$(LAYOUT_DONT_USE)" CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.mk flow/plan.tcl flow/pins.tcl flow/scan_swap.tcl \
-    flow/macros.tcl flow/pdn.tcl flow/slices.tcl constraints/flow.sdc constraints/interface.sdc
+FLOORPLAN_SCRIPTS := flow/config.mk $(FLOW_CONFIG) flow/outline.mk flow/plan.tcl flow/pins.tcl flow/scan_swap.tcl \
+    flow/macros.tcl flow/pdn.tcl flow/slices.tcl $(sort $(FLOW_SDC) constraints/flow.sdc constraints/interface.sdc)
 PLACE_SCRIPTS := flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl
 ROUTE_SCRIPTS := flow/pre_global_route.tcl
@@ -31,15 +37,16 @@ ROUTE_SCRIPTS := flow/pre_global_route.tcl
     global-route route eco final clock-report timing-report layout-picture signoff signoff-timing congestion-margin
 
 # Synthesis
-$(NETLIST): $(RTL_FILES) tools/synth.tcl constraints/flow.sdc constraints/interface.sdc $(wildcard design.json)
+$(NETLIST): $(RTL_FILES) tools/synth.tcl $(sort $(FLOW_SDC) constraints/flow.sdc constraints/interface.sdc) $(wildcard design.json)
 	@test -n "$(RTL_FILES)" || { echo "design.json names no RTL files"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIZE) $(SYNTH_DIR) constraints/flow.sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(SYNTHESIZE) $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(call synthesis_check,$(SYNTH_DIR))
 
 $(FLOW_RESULTS)/1_synth.odb: $(NETLIST)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
-	echo "source $(abspath constraints/flow.sdc)" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	echo "source $(abspath $(FLOW_SDC))" > $(FLOW_RESULTS)/1_2_yosys.sdc
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 	$(STOCK_FLOW) synth
 
@@ -100,9 +107,9 @@ $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_2_drt.odb
 
 # ECO on the routed database: the last setup, hold and slew misses
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_drt.odb flow/eco.tcl flow/libraries.tcl constraints/flow.sdc
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_drt.odb flow/eco.tcl flow/libraries.tcl $(FLOW_SDC)
 	mkdir -p $(FLOW_BUILD)/reports
-	DATABASE=$< ECO_DATABASE=$@ SDC=$(abspath constraints/flow.sdc) ECO_REPAIR_ARGS="$(LAYOUT_ECO_REPAIR_ARGS)" \
+	DATABASE=$< ECO_DATABASE=$@ SDC=$(abspath $(FLOW_SDC)) ECO_REPAIR_ARGS="$(LAYOUT_ECO_REPAIR_ARGS)" \
 	    $(LAYOUT_SCRIPT) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/reports/eco.log; test $${PIPESTATUS[0]} -eq 0
 
 eco: $(FLOW_RESULTS)/5_2_route.odb
@@ -132,7 +139,7 @@ final: $(FINAL_GDS)
 CHECK_DB ?= $(firstword $(shell ls -t $(wildcard $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb \
     $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/6_final.odb) 2>/dev/null))
 CHECK_ENV = DATABASE=$(CHECK_DB) RESULTS=$(FLOW_RESULTS) FLOW_HOME=$(FLOW_HOME) \
-    SDC=$(abspath constraints/flow.sdc) CONFIG=$(abspath flow/config.mk)
+    SDC=$(abspath $(FLOW_SDC)) CONFIG=$(abspath $(FLOW_CONFIG))
 
 check-slices:
 	$(CHECK_ENV) $(LAYOUT_SCRIPT) flow/check_slices.tcl
@@ -177,12 +184,13 @@ $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
 	DATABASE=$< DEF=$(abspath $@) $(LAYOUT_SCRIPT) flow/write_def.tcl
 
 early: $(PLACED_DEF)
-	signoff run signoff/goshawk_mfb.toml --early $(PLACED_DEF)
+	signoff run $(FLOW_SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # Sign-off: the whole run on the final layout, then the project's own
 # sign-off checks, which are make targets, first for release 1.0 and then
-# for the ECO of release 1.1 (eco/eco.mk). All run to the end, one after
-# the other; any failing fails the target.
+# for the ECO of release 1.1 (eco/eco.mk), then for the speed grade of
+# release 1.2 (grade/grade.mk). All run to the end, one after the other; any
+# failing fails the target.
 SIGNOFF_SCRIPTS ?= own-signoff
 SIGNOFF_JOBS ?= $(FLOW_THREADS)
 SIGNOFF_ARGS ?=
@@ -191,6 +199,7 @@ signoff: $(FINAL_GDS) $(NETLIST)
 	signoff run signoff/goshawk_mfb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff eco-own-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-signoff grade-own-signoff || status=1; \
 	exit $$status
 
 # Timing alone between layouts

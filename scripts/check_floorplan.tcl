@@ -11,20 +11,27 @@ proc um {value} {
     expr {double($value) / $::dbu}
 }
 
-# Flow settings
+# Flow settings: the file, and the settings files of the same folder that it
+# includes (a speed grade's settings include release 1.0's, which include the
+# outline), in the order that make reads them
 set config_dir [file dirname $::env(CONFIG)]
-foreach file [list $::env(CONFIG) [file join $config_dir outline.mk]] {
+proc read_settings {file} {
     set in [open $file]
-    foreach line [split [read $in] "\n"] {
+    set text [read $in]
+    close $in
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*include\s+\S*/([A-Za-z_0-9.]+\.mk)\s*$} $line -> included]} {
+            read_settings [file join $::config_dir $included]
+        }
         if {[regexp {^\s*export\s+([A-Z_0-9]+)\s*\+?=\s*(.*?)\s*$} $line -> name value]} {
-            set setting($name) $value
+            set ::setting($name) $value
         }
         if {[regexp {cells ([0-9.]+) um2 with scan flops, macros ([0-9.]+) um2} $line -> cell_area macro_area]} {
-            set netlist_area [expr {$cell_area + $macro_area}]
+            set ::netlist_area [expr {$cell_area + $macro_area}]
         }
     }
-    close $in
 }
+read_settings $::env(CONFIG)
 foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 ASAP7_USE_VT {LVT SLVT}} {
     if {![info exists setting($name)] || $setting($name) ne $expected} {
         fail "setting $name is not $expected"

@@ -58,7 +58,7 @@ check-clock-tree:
 	mkdir -p $(OWN_OUT)
 	status=0; \
 	for corner in SS FF; do \
-	    CORNER=$$corner DATABASE=$(OWN_DB) SDC=$(abspath constraints/flow.sdc) FLOW_HOME=$(FLOW_HOME) \
+	    CORNER=$$corner DATABASE=$(OWN_DB) SDC=$(abspath $(FLOW_SDC)) FLOW_HOME=$(FLOW_HOME) \
 	        SPEF=$(OWN_OUT)/clock_tree_$$corner.spef \
 	        timeout $(OWN_TIMEOUT) $(CHECK_SCRIPT) scripts/check_clock_tree.tcl \
 	        > $(OWN_OUT)/clock_tree_$$corner.log 2>&1 || status=$$?; \
@@ -70,7 +70,7 @@ check-clock-tree:
 # Pin sides, from the floorplan check
 check-pin-sides:
 	mkdir -p $(OWN_OUT)
-	DATABASE=$(OWN_DB) RESULTS=$(OWN_RESULTS) CONFIG=$(abspath flow/config.mk) \
+	DATABASE=$(OWN_DB) RESULTS=$(OWN_RESULTS) CONFIG=$(abspath $(FLOW_CONFIG)) \
 	    timeout $(OWN_TIMEOUT) $(CHECK_SCRIPT) scripts/check_floorplan.tcl > $(OWN_OUT)/pin_sides.log 2>&1; \
 	$(OWN) floorplan pin_sides $$? $(OWN_OUT)/pin_sides.log $(OWN_OUT)/pin_sides.items
 
