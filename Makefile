@@ -33,7 +33,7 @@ vectors-check:
 signoff-ci:
 	signoff run signoff/goshawk_mfb.toml --only lock,design,bench,coverage,mutants
 
-test: model-test vectors-check signoff-ci ci-flow equivalence early floorplan-check eco-ci
+test: model-test vectors-check signoff-ci ci-flow equivalence early floorplan-check eco-ci grade-ci
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/eco
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/eco $(BUILD)/g1150

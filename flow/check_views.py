@@ -1,6 +1,7 @@
 """Hand-off views against the final DEF"""
 
 import argparse
+import collections
 import gzip
 import hashlib
 import itertools
@@ -83,10 +84,16 @@ def lef_macro(path, units):
             found = re.match(r"\s*LAYER (\S+) ;", line)
             if found:
                 layer = found.group(1)
+                continue
             found = re.match(r"\s*RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", line)
             if found:
                 shapes.append((layer, tuple(round(float(v) * units) for v in found.groups())))
+            elif not re.match(r"\s*(DIRECTION \w+ ;|USE \w+ ;|PORT|END)\s*$", line):
+                raise ViewError(f"{path}: line {line.strip()!r} of pin {pin} not understood")
         pins[pin] = (direction, use, sorted(shapes))
+    statements = len(re.findall(r"^\s*PIN ", body, re.M))
+    if statements != len(pins):
+        raise ViewError(f"{path}: {statements} PIN statements, but {len(pins)} pins read")
     obstructions = {}
     layer = None
     for line in (body.split("\n  OBS\n", 1)[1] if "\n  OBS\n" in body else "").splitlines():
@@ -132,6 +139,67 @@ def check_lef(path, die, pins, technology, supply_layer, straps, faults):
         if left:
             faults.append(f"LEF: {layer} is not blocked over the whole macro, open at {left[0]} nm")
     return len(lef_pins), len(obstructions.get(supply_layer, []))
+
+
+# LEF against the reference part's
+
+def lef_header(path):
+    """Statements of the macro ahead of its first pin, other than SIZE."""
+    macro = re.search(r"^MACRO \S+\n(.*?)^  PIN ", read_text(path), re.S | re.M)
+    if macro is None:
+        raise ViewError(f"{path}: no MACRO with pins")
+    return [" ".join(line.split()) for line in macro.group(1).splitlines()
+            if line.strip() and not line.strip().startswith("SIZE ")]
+
+
+def microns(values, scale):
+    return "(" + ", ".join(str(value / scale) for value in values) + ")"
+
+
+def compare_lef(path, reference, faults):
+    # Compare in picometres, finer than any LEF database unit, so that no
+    # difference is rounded away.
+    scale = 1000000
+    before = len(faults)
+    name, size, pins, _ = lef_macro(path, scale)
+    reference_name, reference_size, reference_pins, _ = lef_macro(reference, scale)
+    if name != reference_name:
+        faults.append(f"LEF: macro {name}, the reference LEF has {reference_name}")
+    if lef_header(path) != lef_header(reference):
+        faults.append(f"LEF: statements ahead of the pins {lef_header(path)}, "
+                      f"the reference LEF has {lef_header(reference)}")
+    if size != reference_size:
+        faults.append(f"LEF: size {microns(size, scale)} um, the reference LEF has {microns(reference_size, scale)} um")
+
+    for pin in [pin for pin in reference_pins if pin not in pins]:
+        faults.append(f"LEF: pin {pin} of the reference LEF is missing")
+    for pin in [pin for pin in pins if pin not in reference_pins]:
+        faults.append(f"LEF: pin {pin} is not in the reference LEF")
+    order = [pin for pin in pins if pin in reference_pins]
+    reference_order = [pin for pin in reference_pins if pin in pins]
+    if order != reference_order:
+        position = next(i for i, (a, b) in enumerate(zip(order, reference_order)) if a != b)
+        faults.append(f"LEF: pin order differs from the reference LEF's at position {position}, "
+                      f"{order[position]} where the reference has {reference_order[position]}")
+
+    for pin in reference_order:
+        if pins[pin][:2] != reference_pins[pin][:2]:
+            faults.append(f"LEF: pin {pin} is {pins[pin][:2]}, the reference LEF has {reference_pins[pin][:2]}")
+        if pins[pin][2] != reference_pins[pin][2]:
+            extra = collections.Counter(pins[pin][2]) - collections.Counter(reference_pins[pin][2])
+            missing = collections.Counter(reference_pins[pin][2]) - collections.Counter(pins[pin][2])
+            layer, box = next(iter(extra or missing))
+            faults.append(f"LEF: pin {pin} differs from the reference LEF in its shapes ({sum(extra.values())} added, "
+                          f"{sum(missing.values())} missing), such as {layer} {microns(box, scale)} um "
+                          f"{'added' if extra else 'missing'}")
+
+    if len(faults) > before:
+        return f"LEF: does not match {reference}, as the FAIL lines say"
+    supplies = [f"{pin} with {len(reference_pins[pin][2])} shapes" for pin in reference_order
+                if reference_pins[pin][1] in ("POWER", "GROUND")]
+    return (f"LEF: matches {reference} in macro, size {size[0] / scale} x {size[1] / scale} um, "
+            f"and {len(pins)} pins in order with their directions, uses and shapes "
+            f"(supply pins {', '.join(supplies) or 'none'}), obstructions not compared")
 
 
 # Supply pins of the LEF against the DEF's straps
@@ -859,6 +927,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", nargs=2, metavar=("SIGNED_OFF", "VIEW"), required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--reference-lef", help="LEF of a part that the checked one replaces in its slot")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--supply-layer", required=True, help="layer of the supply straps and pins")
     parser.add_argument("--netlist", required=True)
@@ -885,6 +954,8 @@ def main():
         for net, (use, boxes) in sorted(straps.items()):
             print(f"LEF: {net} ({use}) against {len(boxes)} straps of the DEF on {args.supply_layer}")
         print(f"LEF: {args.supply_layer} obstruction in {pieces} pieces")
+        if args.reference_lef:
+            print(compare_lef(args.lef, args.reference_lef, faults))
         chains, enable = check_scan(args.scan, args.netlist, liberty_cells(args.cell_liberty), args.scan_ports, faults)
         print(f"scan: enable {enable[0]}, active {enable[1]}")
         for chain in chains:

@@ -52,6 +52,11 @@ def main():
         os.symlink(os.path.abspath(os.path.join(views, "goshawk_mfb_SS.lib")), os.path.join(folder, "goshawk_mfb_FF.lib"))
     elif fault == "netlist_supply":
         edit(own_copy(folder, "goshawk_mfb.v"), r"(\n\s*)\.(\w+)\(", r"\1.VDD(VDD),\1.\2(")
+    elif fault == "lef_pin_order":
+        # The first two pins change places, each with its own shapes, which
+        # only a comparison with a reference LEF can see.
+        edit(own_copy(folder, "goshawk_mfb.lef"), r"^(  PIN (\S+)\n.*?^  END \2\n)(  PIN (\S+)\n.*?^  END \4\n)", r"\3\1",
+             re.S | re.M)
     elif fault == "lef_supply_pins":
         path = own_copy(folder, "goshawk_mfb.lef")
         for use in ("POWER", "GROUND"):

@@ -47,23 +47,32 @@ $(VIEWS_SCAN): $(VIEWS_GDS) flow/views_scan.tcl flow/libraries.tcl
 
 # The timing models' constraints: the layout's, with scan_en left free so
 # that the scan ports keep their arcs, and without the driving cells
-$(VIEWS_WORK)/constraints/flow.sdc: constraints/flow.sdc constraints/interface.sdc
+# (a speed grade's constraints source 1.0's, so those are copied too)
+VIEWS_MODEL_SDC := $(VIEWS_WORK)/constraints/$(notdir $(FLOW_SDC))
+$(VIEWS_MODEL_SDC): $(sort $(FLOW_SDC) constraints/flow.sdc constraints/interface.sdc)
 	mkdir -p $(@D)
 	for file in $^; do sed '/^set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 	! grep -l set_driving_cell $(@D)/*.sdc
 
 # One corner a session
-$(VIEWS_DIR)/goshawk_mfb_%.lib: $(VIEWS_DIR)/goshawk_mfb.spef $(VIEWS_WORK)/constraints/flow.sdc flow/views_model.tcl
-	$(VIEWS_ENV) CORNER=$* SPEF=$(abspath $<) SDC=$(abspath $(VIEWS_WORK)/constraints/flow.sdc) LIBERTY=$(abspath $@) \
+$(VIEWS_DIR)/goshawk_mfb_%.lib: $(VIEWS_DIR)/goshawk_mfb.spef $(VIEWS_MODEL_SDC) flow/views_model.tcl
+	$(VIEWS_ENV) CORNER=$* SPEF=$(abspath $<) SDC=$(abspath $(VIEWS_MODEL_SDC)) LIBERTY=$(abspath $@) \
 	    $(VIEWS_SCRIPT) flow/views_model.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/model_$*.log; exit 1; }
 
 # Boundary constraints of each mode, with the budgets' reference register
-# resolved on the routed block
-$(VIEWS_DIR)/goshawk_mfb_%.sdc: constraints/%.sdc constraints/interface.sdc $(VIEWS_DIR)/goshawk_mfb.spef flow/views_sdc.tcl flow/libraries.tcl
+# resolved on the routed block. A speed grade's mode files carry a suffix
+# (func_1150.sdc) and source 1.0's.
+VIEWS_SDC_SUFFIX :=
+$(VIEWS_DIR)/goshawk_mfb_%.sdc: constraints/%$(VIEWS_SDC_SUFFIX).sdc constraints/%.sdc constraints/interface.sdc $(VIEWS_DIR)/goshawk_mfb.spef \
+        flow/views_sdc.tcl flow/libraries.tcl
 	$(VIEWS_ENV) SPEF=$(abspath $(VIEWS_DIR)/goshawk_mfb.spef) MODE_SDC=$(abspath $<) BOUNDARY_SDC=$(abspath $@) \
 	    $(VIEWS_SCRIPT) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
+
+# LEF of the part whose slot the block takes on the chip, which its own LEF
+# must match in size and pins (empty: no comparison)
+VIEWS_REFERENCE_LEF :=
 
 # Each view against the final DEF, and the scan description against the
 # netlist. Words: the folder of the views
@@ -72,6 +81,7 @@ VIEWS_CELL_LIBERTY := $(foreach vt,LVT SLVT,$(VIEWS_PLATFORM)/lib/NLDM/asap7sc7p
 views_check = python3 flow/check_views.py --def $(VIEWS_DEF) \
     --gds $(VIEWS_GDS) $(1)/goshawk_mfb.gds \
     --lef $(1)/goshawk_mfb.lef --tech-lef $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef --supply-layer M9 \
+    $(if $(VIEWS_REFERENCE_LEF),--reference-lef $(VIEWS_REFERENCE_LEF)) \
     --netlist $(1)/goshawk_mfb.v --spef $(1)/goshawk_mfb.spef \
     --scan $(1)/goshawk_mfb_scan.tsv --scan-ports $(VIEWS_SCAN_PORTS) --cell-liberty $(VIEWS_CELL_LIBERTY) \
     --liberty $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(1)/goshawk_mfb_$(corner).lib) \
@@ -86,10 +96,12 @@ endef
 views-check:
 	$(run_views_check)
 
-# The check on damaged copies of the views, each of which it must fail
+# The check on damaged copies of the views, each of which it must fail. Only
+# the comparison with a reference LEF sees the pin order, so lef_pin_order
+# is run only when there is one.
 VIEWS_FAULT_DIR := $(VIEWS_WORK)/faults
 VIEWS_FAULTS := gds_other lef_size lef_pin lef_supply_pins lef_strap_covered liberty_direction liberty_hold liberty_corners \
-    netlist_supply sdc_budget spef_missing scan_order scan_short
+    netlist_supply sdc_budget spef_missing scan_order scan_short $(if $(VIEWS_REFERENCE_LEF),lef_pin_order)
 views-check-faults: $(VIEWS_FILES)
 	status=0; \
 	for fault in $(VIEWS_FAULTS); do \

@@ -18,7 +18,7 @@ GRADE_NETLIST := $(GRADE_BUILD)/synth/goshawk_mfb.v
 GRADE_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory \
     FLOW_BUILD=$(GRADE_BUILD) FLOW_CONFIG=$(GRADE_FLOW_CONFIG) FLOW_SDC=$(GRADE_SDC) \
     RTL_FILES="$(ECO_RTL_FILES)" FLOW_SIGNOFF_CONFIG=$(GRADE_CONFIG) \
-    OWN_DIR=$(GRADE_BUILD)/own-signoff VIEWS_DIR=$(GRADE_BUILD)/views ECO_INNER=1 GRADE_INNER=1
+    OWN_DIR=$(GRADE_BUILD)/own-signoff VIEWS_DIR=$(GRADE_BUILD)/views VIEWS_SDC_SUFFIX=_1150 ECO_INNER=1 GRADE_INNER=1
 
 .PHONY: grade-config-check grade-sources grade-synth grade-place grade-cts grade-global-route grade-final grade-ci-flow grade-early \
     grade-equivalence grade-signoff grade-own-signoff grade-views grade-timing grade-layout-picture grade-ci
@@ -67,8 +67,19 @@ grade-signoff: grade-final grade-config-check
 grade-own-signoff: grade-final
 	$(GRADE_MAKE) own-signoff
 
-grade-views: grade-final
-	$(GRADE_MAKE) views
+# The speed grade takes release 1.1's slot on the chip, so its LEF is held
+# to 1.1's, whose views are made first
+GRADE_REFERENCE_LEF := $(ECO_VIEWS_DIR)/goshawk_mfb.lef
+.PHONY: grade-reference-views grade-views-check-faults
+
+grade-reference-views:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-views GRADE_INNER=1
+
+grade-views: grade-final grade-reference-views
+	$(GRADE_MAKE) views VIEWS_REFERENCE_LEF=$(GRADE_REFERENCE_LEF)
+
+grade-views-check-faults: grade-final grade-reference-views
+	$(GRADE_MAKE) views-check-faults VIEWS_REFERENCE_LEF=$(GRADE_REFERENCE_LEF)
 
 # Timing alone, between layouts
 grade-timing: grade-final
