@@ -16,8 +16,8 @@ the SRAM clocks on the ``clk`` tree, and the figures of the routed block.
      - sinks
      - behind clock gates
    * - ``clk``
-     - 943 ps
-     - 6,090 flops, 7 SRAM clock pins
+     - 943 ps (release 1.2: 869 ps)
+     - 6,090 flops (release 1.0), 7 SRAM clock pins
      - 5,526 flops behind 5 gates
    * - ``ring_clk``
      - 5 ns
@@ -205,6 +205,135 @@ Sign-off's clock checks (slew at the clock pins, port registers against the
 mean arrival) pass on L22, and its setup and hold slack with propagated
 clocks is +37.0 ps and +17.4 ps over both modes and all three corners
 (L22).
+
+Release 1.2
+-----------
+
+In release 1.2 ``clk`` runs at 869 ps in ``func``. ``ring_clk`` and the
+``shift`` mode keep their periods. The speed grade's layout (L69) builds its
+trees with 1.0's settings: the builder's skew bound is 20 ps, and
+``flow/post_cts.tcl`` hangs the SRAM clocks on the tree 40 ps ahead of their
+registers at SS. The ``clk`` tree drives 6,107 flops, 17 more than in L22,
+all of them in the ungated branch (release 1.1's clamp registers).
+
+.. list-table:: Insertion delay at the flops, routed block (L69)
+   :header-rows: 1
+
+   * - clock and branch
+     - flops
+     - SS min / mean / max (ps)
+     - SS spread (ps)
+     - FF min / mean / max (ps)
+     - FF spread (ps)
+   * - ``clk``, all
+     - 6,107
+     - 208.9 / 217.0 / 234.2
+     - 25.3
+     - 125.6 / 134.6 / 141.5
+     - 15.9
+   * - ``clk``, ungated
+     - 581
+     - 213.5 / 216.7 / 220.5
+     - 7.0
+     - 133.1 / 136.0 / 141.5
+     - 8.4
+   * - ``clk``, staging gate
+     - 256
+     - 220.7 / 222.5 / 224.2
+     - 3.4
+     - 134.9 / 136.6 / 138.5
+     - 3.6
+   * - ``clk``, history line gate
+     - 1,216
+     - 209.1 / 212.5 / 218.3
+     - 9.2
+     - 125.6 / 130.8 / 135.7
+     - 10.1
+   * - ``clk``, lane gate
+     - 1,224
+     - 214.3 / 222.5 / 234.2
+     - 19.9
+     - 132.9 / 137.1 / 141.2
+     - 8.3
+   * - ``clk``, solver gate
+     - 1,486
+     - 208.9 / 212.0 / 218.1
+     - 9.2
+     - 129.5 / 132.6 / 137.2
+     - 7.8
+   * - ``clk``, statistics gate
+     - 1,344
+     - 217.1 / 220.6 / 223.3
+     - 6.1
+     - 132.8 / 137.1 / 139.7
+     - 6.9
+   * - ``ring_clk``
+     - 153
+     - 64.8 / 65.7 / 66.7
+     - 1.8
+     - 40.1 / 41.0 / 41.8
+     - 1.8
+
+.. list-table:: SRAM clock arrival against its own registers, routed block (L69, extracted wires, OCV derates off)
+   :header-rows: 1
+
+   * - SRAM
+     - SS arrival (ps)
+     - SS advance on launch / capture (ps)
+     - FF arrival (ps)
+     - FF advance on launch / capture (ps)
+   * - ``u_hist_a0``
+     - 177.4
+     - 36.7 / 43.7
+     - 117.2
+     - 15.1 / 19.2
+   * - ``u_hist_a1``
+     - 171.8
+     - 42.3 / 49.3
+     - 108.8
+     - 23.5 / 27.6
+   * - ``u_hist_b0``
+     - 172.7
+     - 41.4 / 48.4
+     - 108.1
+     - 24.2 / 28.4
+   * - ``u_hist_b1``
+     - 164.1
+     - 50.0 / 57.0
+     - 106.1
+     - 26.2 / 30.3
+   * - ``u_taps``
+     - 166.2
+     - 53.0 / 58.0
+     - 107.6
+     - 28.7 / 29.2
+   * - ``u_acc_lo``
+     - 163.8
+     - 57.2 / 55.1
+     - 107.7
+     - 29.5 / 28.3
+   * - ``u_acc_hi``
+     - 179.6
+     - 40.6 / 39.4
+     - 119.6
+     - 17.7 / 16.5
+
+Against L22 the tree is later, by 18.3 ps at SS (mean 217.0 against 198.7
+ps) and by 12.7 ps at FF. Its spread over all ``clk`` flops at SS is 25.3
+ps, 2.9% of the period, which is over the builder's bound of 20 ps where
+L22's 17.1 ps was within it. The lane branch carries the late end and alone
+spans 19.9 ps at SS, but only 8.3 ps at FF. We have not traced where that
+spread comes from. The SRAM advances read 37 to 58 ps at SS and 15 to 30 ps
+at FF, against 44 to 61 ps and 22 to 34 ps in L22, and the smallest is
+``u_hist_a0``'s on its launch registers (15.1 ps at FF). The script's pick
+for ``u_acc_hi`` ended 13.9 ps from its aim, outside the 5 ps that it
+otherwise keeps (the log: ``u_acc_hi.u_macro clock at 196.0 ps, 13.9 ps from
+its aim of 182.2``), and hold still passes there.
+
+The project's own clock check, from the earliest to the latest arrival,
+reads 37.5 ps of skew at the ``clk`` flops at SS and 20.6 ps at FF (L69),
+and sign-off's clock skew is 24.7 ps. Sign-off's setup slack is +46.5 ps at
+SS in ``func`` and its hold slack +16.6 ps at FF (L69).
 
 Open
 ----

@@ -616,3 +616,33 @@ platform's 25%, the blockage over the operand columns and the thin rows under
 the strap pairs took it there from 878 tracks (L2), but not to zero. At the
 platform's 25% the same placement is 115 tracks over on 113 edges. The
 records are in runs/.
+
+Release 1.2
+-----------
+
+The 1.15 GHz speed grade is placed and routed afresh on release 1.1's die,
+pins and power grid, so that the chip can put either part in the same slot.
+The outline, the macro places, the pin script, the grid, the slice columns
+and every other setting are release 1.0's: ``flow/config_1150.mk`` only
+includes ``flow/config.mk``, and the constraints ``constraints/*_1150.sdc``
+set the core period to 869 ps before they source 1.0's. The netlist is that
+of the patched 1.1 RTL, synthesized against the 869 ps constraints (36,305
+cells against 35,516 for the same RTL at 943 ps).
+
+What changed in the layout is what timing repair did with the shorter period
+(L69). The multiplier paths of the solver, the statistics unit and the lanes
+were 74 ps short at 869 ps on 1.0's layout. They are carry ripples of LVT full
+adders with their operands beside them, so repair closed them by Vt and size
+rather than by wire: 3,218 cells changed Vt and the SLVT share rose from
+21.2% to 30.7% (limit 35%), with 45,256 placed cells against 43,620. The
+worst setup path at SS is again a solver multiplier product at +46.5 ps.
+
+The starting utilization of the speed grade's netlist is 56.0%, as for 1.0.
+Global routing ends 6 tracks over its derated capacity on 6 gcell edges, each
+one track over, on the M5 strap columns where lane 1's read data run east.
+Three changes to the placement around those columns moved the overflow
+rather than removing it (L70), so none was kept. Detailed routing closes
+with no marker.
+
+The grid is unchanged, and the static drop is 0.94% on the worst rail at
+44.05 mW, against 0.87% at 42.09 mW for release 1.1 (L69).

@@ -431,6 +431,151 @@ pins and routing over the block need no change. ``make views`` writes the
      - ``CONTROL`` bit 1, register 0x0D and ``STATUS`` bit 4; a core reset
        turns the clamp off, and software re-arms it
 
+Release 1.2
+-----------
+
+Release 1.2 is a speed grade of release 1.1. The function and the register
+map are 1.1's, and the core clock runs at 869 ps (1.15 GHz) at SS. The block
+is placed and routed afresh (run L69) on 1.1's die, pins and power grid with
+1.0's layout settings, as the Goshawk-MFB floorplan document describes in its
+section Release 1.2, so the chip can take either part in the same slot.
+Sign-off of L69 reads +46.5 ps of setup slack at SS in ``func`` and +16.6 ps
+of hold slack at FF.
+
+``make views`` writes the 1.2 views under build/g1150/views and checks them
+as 1.0's are, and on L69 the check passes. For this part it also holds the
+LEF to 1.1's in size, pins and supply pins, and they match. That check
+leaves the obstructions out, but the two LEF files are in fact equal byte for
+byte. ``make grade-views-check-faults`` fails, as it must, on each of its
+fourteen damaged copies of the 1.2 views.
+
+.. list-table:: What changes for the chip in release 1.2 (L69)
+   :header-rows: 1
+
+   * - view or figure
+     - change
+   * - LEF
+     - none: equal to 1.1's byte for byte, so also to 1.0's
+   * - GDS, netlist, SPEF
+     - placed and routed afresh inside the same die, pins and grid. The
+       block has 45,256 placed cells, 30.7% of them SLVT (1.1: 43,620 and
+       21.2%, L67), and the SPEF has 49,490 nets. The cells and wires are
+       new, so an ECO made on 1.1's layout does not carry over.
+   * - Liberty
+     - same pins and arcs at SS, TT and FF (823 arcs and capacitances in
+       each model). The late clock insertion of ``clk`` grows by up to
+       20.0 ps at SS and 8.6 ps at FF, and the minimum period of ``clk``
+       falls to 828.7 ps at SS (1.1: 899.8). At SS the setup constraints
+       move by up to 46.6 ps (``ring_capture``, lower) and the hold
+       constraints by up to 33.8 ps (``res_data[28]``, higher). With 3 fF
+       on each output, clock-to-output moves by up to 68.9 ps at SS
+       (``cmd_data[31]``, later). The table below gives the main arcs.
+   * - clock insertion, ``clk``
+     - mean 213.1 ps at SS and 133.2 ps at FF in sign-off (1.1: 188.9 and
+       120.7, L67). At the flops the project's own check reads 196.7 to
+       234.2 ps at SS and 120.9 to 141.5 ps at FF.
+   * - scan chains
+     - chains 0 to 6 hold 873, 872, 873, 872, 873, 872 and 872 flops and
+       chain 7 holds 153 (1.1: 870 each, but 871 in chain 2 and 886 in
+       chain 4). Data comes out of ``scan_out[0]``, ``scan_out[2]``,
+       ``scan_out[4]`` and ``scan_out[7]`` inverted (1.1: ``scan_out[2]``
+       and ``scan_out[7]``). Every chain has a new order, which the chain
+       description view gives.
+   * - power and drop
+     - 44.05 mW at TT (1.1: 42.09 mW) and 0.94% static drop on the worst
+       rail (1.1: 0.87%), which leaves the chip's grid 1.06% (7.4 mV) of the
+       2% budget
+   * - software
+     - none: the register map is 1.1's
+   * - core period
+     - 869 ps in ``func`` (1.1: 943 ps). ``ring_clk`` and the ``shift``
+       mode keep their periods. The port budgets keep their absolute values
+       (380 ps into the ``res_`` inputs, 430 ps out of the ``cmd_``
+       outputs, 2.0 and 2.2 ns on the ring ports), so on ``clk`` they take a
+       larger share of the period: 43.7% for the inputs (1.1: 40.3%) and
+       49.5% for the outputs (1.1: 45.6%).
+
+Note that the budgets count from the mean clock arrival, which is later in
+1.2: at SS a residual input must be at the pin no later than 213.1 + 380 ps
+after the clock edge at ``clk`` (L69).
+
+The arcs below are read at the same point in both releases' models. An
+output's late table is read at zero clock slew and at 3 fF (the budgets'
+load) above the pin's own capacitance, where the table starts, interpolated
+between its loads. Setup and hold are read at zero slew on both pins. Each
+figure is the larger of rise and fall, except the clock rows, which give the
+rising edge at zero slew. A row that names a bit gives the worst over the
+bus.
+
+.. list-table:: Timing model arcs of release 1.1 (L67) and release 1.2 (L69),
+   in ps
+   :header-rows: 1
+
+   * - arc
+     - 1.1 SS
+     - 1.2 SS
+     - 1.1 FF
+     - 1.2 FF
+   * - ``clk`` insertion, late (``max_clock_tree_path``)
+     - 196.8
+     - 216.8
+     - 127.3
+     - 133.8
+   * - ``clk`` insertion, early (``min_clock_tree_path``)
+     - 117.9
+     - 142.8
+     - 80.4
+     - 96.2
+   * - ``clk`` minimum period
+     - 899.8
+     - 828.7
+     - 525.1
+     - 492.7
+   * - ``cmd_data[0]`` clock-to-output
+     - 333.4
+     - 321.4
+     - 188.8
+     - 190.6
+   * - ``cmd_data`` clock-to-output, worst bit
+     - 363.5 (bit 15)
+     - 382.3 (bit 19)
+     - 211.1 (bit 15)
+     - 217.0 (bit 19)
+   * - ``res_data`` setup, worst bit
+     - -34.2 (bit 3)
+     - -43.0 (bit 19)
+     - -37.6 (bit 25)
+     - -44.4 (bit 19)
+   * - ``res_data`` hold, worst bit
+     - 99.6 (bit 14)
+     - 121.2 (bit 1)
+     - 80.3 (bit 11)
+     - 92.1 (bit 16)
+   * - ``scan_out[0]`` to ``scan_out[6]`` clock-to-output, worst
+     - 341.4 (``scan_out[5]``)
+     - 339.6 (``scan_out[3]``)
+     - 196.2 (``scan_out[5]``)
+     - 206.2 (``scan_out[3]``)
+   * - ``scan_out[7]`` clock-to-output, from ``ring_clk``
+     - 167.4
+     - 161.2
+     - 95.3
+     - 91.3
+
+The input hold times grow with the later tree, and at every corner they stay
+below the mean clock arrival, from which the budgets' minimum input delay of
+0 counts. At the smallest load, as in the table for 1.0 above, ``make views``
+gives ``cmd_data[0]`` a clock-to-output of 312.4, 230.6 and 185.4 ps at SS,
+TT and FF (L69).
+
+Many output tables of the 1.2 models are drawn at other loads than 1.1's
+(``scan_out[5]`` up to 184.32 fF where 1.1's stops at 92.16 fF, for
+example). The script that compares two models checks such a table at its
+ends alone, so its largest changes on the outputs, up to 252.8 ps at
+``scan_out[2]`` at SS, set delays at different loads against each other. The
+figures in the Liberty row and the table above are read at the same point
+in both models instead.
+
 Known limits
 ------------
 

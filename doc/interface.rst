@@ -21,7 +21,7 @@ Ports
      - 1
      - south
      -
-     - core clock, 943 ps
+     - core clock, 943 ps (release 1.2: 869 ps)
    * - ``rst_n``
      - in
      - 1

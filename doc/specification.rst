@@ -11,7 +11,8 @@ batch of frames is complete a Toeplitz solver computes new taps for every mode
 and arms them for the next frame.
 
 The block is one flat hard macro in ASAP7, timed at 943 ps (1.06 GHz) at the SS
-corner. It holds seven SRAM macros and about 44,000 placed cells (43,836 in
+corner. Release 1.2 is a faster speed grade of release 1.1, the same function
+on the same die and pins, timed at 869 ps (1.15 GHz). It holds seven SRAM macros and about 44,000 placed cells (43,836 in
 run L22, with four statistics multipliers). The ports,
 registers and ring commands are given in the interface specification
 (doc/interface.rst). This document gives the function, the numbers that
@@ -604,7 +605,7 @@ Clocking
      - period
      - domain
    * - ``clk``
-     - 943 ps in ``func``, 10 ns in ``shift``
+     - 943 ps in ``func`` (869 ps in release 1.2), 10 ns in ``shift``
      - everything but the ring node
    * - ``ring_clk``
      - 5 ns in ``func``, 10 ns in ``shift``
@@ -616,3 +617,44 @@ high, copied by the core after the synchronized request) and the result word
 (held stable while the acknowledge is high, copied by the ring after the
 synchronized acknowledge). Their delay is bounded by one ``clk`` period in the
 constraints.
+
+Speed grade (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 runs ``clk`` at 869 ps (1.15 GHz) at SS, 0.63 V and 100 C, with
+the same 5% OCV, 28 ps of setup and 8 ps of hold uncertainty. The function,
+latency (8 cycles) and throughput (256 modes in 128 cycles) are release
+1.1's, so the bank's figures scale with the clock: one frame of 256 modes
+takes 111.2 ns in place of 120.7 ns, and a residual's command leaves 7.0 ns
+after it arrived in place of 7.5 ns.
+
+The reconstructor and the formatter abut the block as before, so the port
+budgets keep their absolute values, and they take a larger share of the
+shorter period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - value
+     - share at 943 ps
+     - share at 869 ps
+   * - residual inputs, outside delay
+     - 380 ps
+     - 40.3%
+     - 43.7%
+   * - command outputs, outside delay
+     - 430 ps
+     - 45.6%
+     - 49.5%
+   * - register to register, after the setup uncertainty
+     - period less 28 ps
+     - 915 ps
+     - 841 ps
+
+An input therefore leaves 489 ps of the period inside the block, less the
+setup uncertainty, and an output 439 ps. The bounds of one core period on the
+crossings, the resets and ``scan_en`` follow the period (869 ps). The ring
+clock (5 ns), the ring budgets (2.0 ns in, 2.2 ns out) and the scan shift at
+100 MHz are unchanged.
+

@@ -158,3 +158,22 @@ Not covered in release 1.1: the core's acknowledge and the registers'
 write strobes are not visible at the ports, so the edge ``W`` is measured
 from the case's own background writes; no formal comparison of the ECO
 netlist with 1.0's with the clamp held off was run.
+
+Release 1.2: the speed grade
+----------------------------
+
+The speed grade runs release 1.1's bench, cases and patched RTL unchanged;
+the bench, its cases and the ECO's bench and case patches are held equal to
+the locked copies by sign-off's lock check. Its design description
+(``grade/design.py``, written to build/g1150/design.json) gives ``clk`` a
+period of 0.869 ns, so sign-off runs every bench run with
+``+period_ns=0.869``, the workload included, and takes the power from that
+run at the signed-off period (44.05 mW at TT, L69).
+
+On L69 the twelve runs passed on the RTL, on the synthesized netlist and on
+the final netlist from three random starts and from all ones, with 8 cycles
+of latency and 128 cycles a frame. Coverage was 98.7% of lines and 97.8% of
+branches, and 29 of 30 mutants and 19 of 20 control mutants were caught; the
+survivors are release 1.1's two, since the RTL is the same. The final netlist
+is equal to the synthesized one (sign-off's ``equiv``), and the project's own
+scan shift and four-state runs passed on the speed grade's database.

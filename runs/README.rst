@@ -729,6 +729,53 @@ the tracks over the capacity for each draw, and setup and hold are draw 1's.
      - -
      - 43,620
 
+   * - L69
+     - release 1.2: the speed grade at 869 ps, release 1.1's RTL
+       resynthesized and placed afresh with 1.0's settings
+       (`l69_speed_grade.rst`); whole sign-off but the record
+     - GDS, whole sign-off
+     - +40.3
+     - 0
+     - +18.5
+     - 6 on 6
+     - 0
+     - 19,660
+     - 45,256
+
+   * - L70a
+     - L69 with the read column blocks kept at 30% density and a 4 um edge
+       at 50% (`l70_overflow_attempts.rst`)
+     - GDS
+     - +43.4
+     - 0
+     - -
+     - 7 on 7
+     - -
+     - -
+     - -
+
+   * - L70b
+     - L69 with the rows under the strap pairs thin 0.45 um either side
+     - global route
+     - -
+     - -
+     - -
+     - 13 on 13
+     - -
+     - -
+     - -
+
+   * - L70c
+     - L69 with a placement density of 0.55
+     - global route
+     - -
+     - -
+     - -
+     - 34 on 34
+     - -
+     - -
+     - -
+
 L12 repeats L10 from the floorplan on, at 8 threads, with the tree's options
 moved into the tools' make include: its final DEF is equal to L10's byte for
 byte, and so are those of L14 and L16, which rebuilt L12 after the trials L13
