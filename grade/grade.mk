@@ -88,7 +88,7 @@ grade-timing: grade-final
 grade-layout-picture: grade-final
 	python3 flow/picture.py $(GRADE_FINAL_DEF) doc/layout_1150.png $(GRADE_RESULTS)/slices.tsv
 
-grade-ci: grade-config-check grade-ci-flow grade-early
+grade-ci: grade-config-check grade-ci-flow grade-equivalence grade-early
 
 # make views takes the speed grade too
 ifndef GRADE_INNER
