@@ -776,6 +776,29 @@ the tracks over the capacity for each draw, and setup and hold are draw 1's.
      - -
      - -
 
+   * - L71
+     - ``make signoff SIGNOFF_ARGS=--record``, all three releases
+       (`l71_recorded_signoff.rst`)
+     - GDS, whole sign-off
+     - +40.3
+     - 0
+     - +18.5
+     - as L69
+     - 0
+     - 19,660
+     - 45,256
+
+   * - L72
+     - DRC draws of the speed grade's final GDS (`l72_drc_windows.rst`)
+     - DRC
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
 L12 repeats L10 from the floorplan on, at 8 threads, with the tree's options
 moved into the tools' make include: its final DEF is equal to L10's byte for
 byte, and so are those of L14 and L16, which rebuilt L12 after the trials L13
@@ -783,6 +806,8 @@ and L15, and of L18. L17 built the block from synthesis to GDS in a clean copy
 of the working tree in 1 minute 47 seconds; its netlist had the same 35,183
 cells and 6,243 registers as L2's, its DEF was equal to L12's byte for byte
 and its GDS to L18's shape for shape. L2 to L22 share L2's netlist.
+
+The speed grade's final layout is L69; L71 rebuilt it with the same DEF.
 
 The final layout is L65; L66 rebuilt it from a clean clone of the release
 commit with the same DEF. Sign-off's own timing of it, on its extraction at all

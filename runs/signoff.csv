@@ -14,6 +14,21 @@ goshawk_mfb,setup_slack_ns,0.05055
 goshawk_mfb,synth_cells,35176
 goshawk_mfb,timed_endpoints,28518
 goshawk_mfb,wire_length_um,573117
+goshawk_mfb-1150,bench_frame_cycles,128
+goshawk_mfb-1150,bench_latency_cycles,8
+goshawk_mfb-1150,cell_area_um2,6304.46
+goshawk_mfb-1150,core_area_um2,33520.9
+goshawk_mfb-1150,die_area_um2,35039.2
+goshawk_mfb-1150,excepted_endpoints,348
+goshawk_mfb-1150,exceptions,12
+goshawk_mfb-1150,hold_slack_ns,0.016603
+goshawk_mfb-1150,max_delays_ns,0.869
+goshawk_mfb-1150,period_ns,0.869
+goshawk_mfb-1150,power_mw,44.0477
+goshawk_mfb-1150,setup_slack_ns,0.046479
+goshawk_mfb-1150,synth_cells,36305
+goshawk_mfb-1150,timed_endpoints,28586
+goshawk_mfb-1150,wire_length_um,586845
 goshawk_mfb-clamp,bench_frame_cycles,128
 goshawk_mfb-clamp,bench_latency_cycles,8
 goshawk_mfb-clamp,cell_area_um2,6110.49
