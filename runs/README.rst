@@ -799,6 +799,18 @@ the tracks over the capacity for each draw, and setup and hold are draw 1's.
      - -
      - -
 
+   * - L73
+     - ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit
+       b28d8d8, release 1.2, all three releases (`l73_release_signoff.rst`)
+     - GDS, whole sign-off
+     - +40.3
+     - 0
+     - +18.5
+     - as L69
+     - 0
+     - 19,660
+     - 45,256
+
 L12 repeats L10 from the floorplan on, at 8 threads, with the tree's options
 moved into the tools' make include: its final DEF is equal to L10's byte for
 byte, and so are those of L14 and L16, which rebuilt L12 after the trials L13
@@ -807,7 +819,8 @@ of the working tree in 1 minute 47 seconds; its netlist had the same 35,183
 cells and 6,243 registers as L2's, its DEF was equal to L12's byte for byte
 and its GDS to L18's shape for shape. L2 to L22 share L2's netlist.
 
-The speed grade's final layout is L69; L71 rebuilt it with the same DEF.
+The speed grade's final layout is L69; L71 and L73 rebuilt it with the same
+DEF.
 
 The final layout is L65; L66 rebuilt it from a clean clone of the release
 commit with the same DEF. Sign-off's own timing of it, on its extraction at all

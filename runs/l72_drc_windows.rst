@@ -36,11 +36,76 @@ It was seen to fail on the first four draws alone.
 
 The deck itself checks only the windows of a draw that runs to its end. The
 whole sign-off of L69 and of L71 ran it on its own draw: no judged marker,
-40,521 markers in the 13 rules that stock blocks break too. At the release
-commit it had also run to its end on seeds 51 and 41 (``--only drc --seed N
--j 2``, each with its own ``--out``, 23 minutes each), which reached the same
-windows as their stopped runs: 151 windows checked with no judged marker
-(39,234 and 39,462 markers in rules that stock blocks break). The seeds that
-reach the most new windows, in the order that adds the most, are 51, 41, 26,
-40, 2, 39, 13, 49, 7, 48, 33, 59, 9, 45, 53 and 65; 46 seeds would be needed
-to have the deck check all 304 windows.
+40,521 markers in the 13 rules that stock blocks break too. After it, the deck
+ran to its end on eight more draws, in that order, with ``--only drc --seed N
+-j 2`` and an ``--out`` each, 19 to 25 minutes a draw, two side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - drc
+     - markers judged
+     - markers in rules that stock blocks break
+     - new windows
+     - windows checked so far
+   * - whole sign-off of L71 (no seed)
+     - pass
+     - 0
+     - 40,521
+     - 74
+     - 74
+   * - seed 51
+     - pass
+     - 0
+     - 39,234
+     - 48
+     - 122
+   * - seed 41
+     - pass
+     - 0
+     - 39,462
+     - 29
+     - 151
+   * - seed 26
+     - pass
+     - 0
+     - 38,756
+     - 19
+     - 170
+   * - seed 40
+     - pass
+     - 0
+     - 40,422
+     - 13
+     - 183
+   * - seed 2
+     - pass
+     - 0
+     - 39,782
+     - 10
+     - 193
+   * - seed 39
+     - pass
+     - 0
+     - 39,400
+     - 10
+     - 203
+   * - seed 13
+     - pass
+     - 0
+     - 38,221
+     - 8
+     - 211
+   * - seed 49
+     - pass
+     - 0
+     - 40,397
+     - 8
+     - 219
+
+Each full draw reached the same windows as its stopped run. So the deck has
+checked 219 of the 368 windows with no judged marker; 85 of the 304 windows
+that the draws up to seed 69 reached were cut but not checked, and 34 were
+never reached by 120 draws. The next seeds by new windows are 7, 48, 33, 59,
+9, 45, 53 and 65.
