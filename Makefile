@@ -18,6 +18,7 @@ include flow/views.mk
 include scripts/scripts.mk
 include eco/eco.mk
 include grade/grade.mk
+include lowpower/lowpower.mk
 
 # Reference model and vectors
 model-test:

@@ -12,7 +12,10 @@ and arms them for the next frame.
 
 The block is one flat hard macro in ASAP7, timed at 943 ps (1.06 GHz) at the SS
 corner. Release 1.2 is a faster speed grade of release 1.1, the same function
-on the same die and pins, timed at 869 ps (1.15 GHz). It holds seven SRAM macros and about 44,000 placed cells (43,836 in
+on the same die and pins, timed at 869 ps (1.15 GHz). Release 1.3 is release
+1.1's function with the clock of each SRAM macro gated by that macro's own
+enable, for power, laid out afresh at 943 ps on release 1.1's die and pins
+(`SRAM clock gates (release 1.3)`_). It holds seven SRAM macros and about 44,000 placed cells (43,836 in
 run L22, with four statistics multipliers). The ports,
 registers and ring commands are given in the interface specification
 (doc/interface.rst). This document gives the function, the numbers that
@@ -441,7 +444,10 @@ Memory access and arbitration
 
 All seven macros are single-port, with one read or one write a cycle and no
 write mask. Read data is registered in the macro and is used only in the cycle
-after the read. Each macro has a fixed priority, highest first:
+after the read. A macro keeps its read data in every cycle in which it is not
+enabled, so the data of its last read stays on its outputs until its next
+access, whether its clock runs (release 1.0 to 1.2) or is stopped by its gate
+(release 1.3). Each macro has a fixed priority, highest first:
 
 .. list-table::
    :header-rows: 1
@@ -581,8 +587,47 @@ Clock gates
 Clock gates sit on the statistics unit, the solver, the staging register, the
 history write-back delay line and the lane pipeline. Each is an ASAP7
 integrated clock gate behind the wrapper ``goshawk_clock_gate``, with its test
-enable on ``scan_en``. The SRAMs use their chip enables instead. A gate's enable
-covers every cycle in which a register behind it can change.
+enable on ``scan_en``. A gate's enable covers every cycle in which a register
+behind it can change. In release 1.0 to 1.2 the SRAMs' clocks run freely and
+the macros use their chip enables alone; release 1.3 gates them too.
+
+SRAM clock gates (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the seven SRAM macros is clocked through a gate of its own,
+``u_clock_gate`` in its SRAM wrapper (``goshawk_sram_64x256``,
+``goshawk_sram_256x256``, ``goshawk_sram_256x128``), behind
+``goshawk_clock_gate`` like every other gate. Nothing else changes: the
+arbiters, the requesters, the register map and the ring protocol are release
+1.1's.
+
+* Enable. The gate's enable is the macro's chip enable ``ce``, the same net
+  that drives the macro's ``ce_in``: the OR of the grants of the macro's
+  requesters in `Memory access and arbitration`_ (lane read, write-back,
+  init sweep, statistics, solver, ``RELOAD`` and the ring's ``READ_SRAM`` and
+  ``WRITE_SRAM``). The macro gets a rising edge of ``clk`` in exactly the
+  cycles in which ``ce`` is high, and none in the others.
+* Function. A macro acts only on an edge with ``ce`` high and keeps its read
+  data otherwise, so the edges that the gate removes are edges on which the
+  macro did nothing. Every port and every register therefore behaves cycle for
+  cycle as in release 1.1, in every mode of operation: frames, tap-set swaps,
+  solver and statistics traffic, the init sweep and the ring's bring-up access
+  to every word.
+* Resets. The gates have no reset. A core reset holds every requester's grant
+  low, so the macros get no edge in reset, and the init sweep's first write
+  opens the gates. A ring access in the first cycle after a reset ends is
+  clocked like any other.
+* Timing. The gate's enable is set up at the gate's clock edge, which runs
+  ahead of the registers by the SRAM clock advance (doc/clocking.rst), and the
+  gate's own delay is counted in that advance. The enable is held after the
+  same edge at every corner.
+* Scan shift. ``scan_en`` high opens every gate, the SRAMs' too, so in mode
+  ``shift`` every macro is clocked on every shift edge, as in release 1.1, and
+  acts on the ``ce`` and ``we`` that the shifted registers give. A shift
+  therefore may read or write any word of any macro: SRAM contents are not
+  kept across scan test. After test, a core reset and its init sweep write
+  every word of every macro again (`Init sweep`_). Capture cycles run with
+  ``scan_en`` low and follow ``ce``.
 
 Floorplan
 ---------
