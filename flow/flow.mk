@@ -189,7 +189,8 @@ early: $(PLACED_DEF)
 # Sign-off: the whole run on the final layout, then the project's own
 # sign-off checks, which are make targets, first for release 1.0 and then
 # for the ECO of release 1.1 (eco/eco.mk), then for the speed grade of
-# release 1.2 (grade/grade.mk). All run to the end, one after the other; any
+# release 1.2 (grade/grade.mk), then for the SRAM clock gates of release 1.3
+# (lowpower/lowpower.mk). All run to the end, one after the other; any
 # failing fails the target.
 SIGNOFF_SCRIPTS ?= own-signoff
 SIGNOFF_JOBS ?= $(FLOW_THREADS)
@@ -200,6 +201,7 @@ signoff: $(FINAL_GDS) $(NETLIST)
 	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff eco-own-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff grade-own-signoff || status=1; \
+	$(MAKE) --no-print-directory lowpower-signoff lowpower-own-signoff || status=1; \
 	exit $$status
 
 # Timing alone between layouts

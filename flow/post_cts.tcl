@@ -19,6 +19,9 @@ set dbu [$block getDbUnitsPerMicron]
 # of setup slack and more, their read paths over 400 ps.
 set sram_clock_advance 40.0
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+# A macro's gate drives its 25 fF clock pin. ICGx1 took 148 ps to do so at
+# SS with a 316 ps edge; ICGx4 in SLVT takes about 45.
+set sram_clock_gate ICGx4_ASAP7_75t_SL
 
 proc arrival {iterm} {
     get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
@@ -90,6 +93,8 @@ proc register_mean {macro} {
 # Two buffers from a tap to the pin
 # One stands beside the tap's driver and one in the channel beside the pin,
 # so that the long wire between them loads neither the tree nor the pin.
+# A macro's clock gate stands in the second buffer's place, right at the
+# pin, and the first buffer drives the gate's clock pin.
 proc hang {macro tap_net} {
     upvar db db block block dbu dbu sram_clock_buffer buffer_cell
     set pin [$macro findITerm clk]
@@ -129,8 +134,48 @@ proc hang {macro tap_net} {
     list $near_tap $near_pin
 }
 
-proc unhang {macro buffers} {
-    [$macro findITerm clk] disconnect
+proc hang_gate {macro gate tap_net} {
+    upvar db db block block dbu dbu sram_clock_buffer buffer_cell
+    set wrapper [lindex [split [$macro getName] ./] 0]
+    set driver ""
+    foreach iterm [$tap_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set near_tap [odb::dbInst_create $block [$db findMaster $buffer_cell] "${wrapper}_clock_tap"]
+    set trunk [odb::dbNet_create $block "${wrapper}_clock_trunk"]
+    $trunk setSigType CLOCK
+    [$near_tap findITerm A] connect $tap_net
+    [$near_tap findITerm Y] connect $trunk
+    [$gate findITerm CLK] connect $trunk
+    set box [$driver getBBox]
+    $near_tap setLocation [$box xMax] [$box yMin]
+    set box [$macro getBBox]
+    set master [$gate getMaster]
+    lassign [[$macro findITerm clk] getAvgXY] - - y
+    if {[$macro getOrient] eq "MY"} {
+        set x [expr {[$box xMax] + round(2.5 * $dbu)}]
+    } else {
+        set x [expr {[$box xMin] - round(2.5 * $dbu) - [$master getWidth]}]
+    }
+    $gate setLocation $x [expr {min($y, [[$block getCoreArea] yMax] - [$master getHeight])}]
+    foreach inst [list $near_tap $gate] {
+        $inst setPlacementStatus PLACED
+    }
+    list $near_tap
+}
+
+proc hang_either {macro gate tap_net} {
+    if {$gate eq ""} {
+        uplevel 1 [list hang $macro $tap_net]
+    } else {
+        uplevel 1 [list hang_gate $macro $gate $tap_net]
+    }
+}
+
+proc unhang {pin buffers} {
+    $pin disconnect
     foreach inst $buffers {
         set net [[$inst findITerm Y] getNet]
         odb::dbInst_destroy $inst
@@ -145,9 +190,20 @@ set sram_file [open [file join $::env(RESULTS_DIR) sram_clocks.tsv]]
 set hung 0
 while {[gets $sram_file line] >= 0} {
     if {[string match "#*" $line]} continue
-    set macro [$block findInst [lindex [split $line "\t"] 0]]
+    lassign [split $line "\t"] macro_name - gate_name
+    set macro [$block findInst $macro_name]
     if {$macro eq "NULL"} {
-        error "no SRAM [lindex [split $line "\t"] 0]"
+        error "no SRAM $macro_name"
+    }
+    set gate ""
+    set hung_pin [$macro findITerm clk]
+    if {$gate_name ne ""} {
+        set gate [$block findInst $gate_name]
+        if {$gate eq "NULL"} {
+            error "no clock gate $gate_name"
+        }
+        $gate swapMaster [$db findMaster $sram_clock_gate]
+        set hung_pin [$gate findITerm CLK]
     }
     set pin [$macro findITerm clk]
     lassign [$pin getAvgXY] - pin_x pin_y
@@ -169,18 +225,18 @@ while {[gets $sram_file line] >= 0} {
         }
         lassign $pick net - tap_arrival length
         lappend tried $net
-        set buffers [hang $macro $net]
+        set buffers [hang_either $macro $gate $net]
         estimate_parasitics -placement
         set reached [arrival $pin]
         set offset [expr {$reached - $tap_arrival - $slope * $length * $length}]
         if {![llength $best] || abs($reached - $target) < abs([lindex $best 1])} {
             set best [list $net [expr {$reached - $target}]]
         }
-        unhang $macro $buffers
+        unhang $hung_pin $buffers
         if {abs($reached - $target) <= 5.0} break
     }
-    set buffers [hang $macro [lindex $best 0]]
-    foreach inst $buffers {
+    set buffers [hang_either $macro $gate [lindex $best 0]]
+    foreach inst [concat $buffers $gate] {
         set_dont_touch [sta::db_to_sta_inst $inst]
     }
     estimate_parasitics -placement

@@ -30,3 +30,79 @@ $(LOWPOWER_DESIGN): lowpower/design.py $(ECO_DESIGN)
 
 .PHONY: lowpower-sources
 lowpower-sources: $(LOWPOWER_SRC)/applied $(LOWPOWER_DESIGN)
+
+# The flow's own targets, run in release 1.3's folder
+LOWPOWER_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory \
+    FLOW_BUILD=$(LOWPOWER_BUILD) FLOW_CONFIG=$(LOWPOWER_FLOW_CONFIG) FLOW_SDC=constraints/flow.sdc \
+    RTL_FILES="$(LOWPOWER_RTL_FILES)" FLOW_SIGNOFF_CONFIG=$(LOWPOWER_CONFIG) \
+    OWN_DIR=$(LOWPOWER_BUILD)/own-signoff VIEWS_DIR=$(LOWPOWER_BUILD)/views ECO_INNER=1 GRADE_INNER=1 LOWPOWER_INNER=1
+
+.PHONY: lowpower-synth lowpower-place lowpower-cts lowpower-global-route lowpower-final lowpower-ci-flow lowpower-early \
+    lowpower-equivalence lowpower-config-check lowpower-signoff lowpower-own-signoff lowpower-timing lowpower-layout-picture \
+    lowpower-clock-report lowpower-ci
+
+lowpower-synth: lowpower-sources
+	$(LOWPOWER_MAKE) synth
+
+lowpower-place: lowpower-sources
+	$(LOWPOWER_MAKE) place
+
+lowpower-cts: lowpower-sources
+	$(LOWPOWER_MAKE) cts
+
+lowpower-global-route: lowpower-sources
+	$(LOWPOWER_MAKE) global-route
+
+lowpower-final: lowpower-sources
+	$(LOWPOWER_MAKE) final
+
+lowpower-clock-report: lowpower-sources
+	$(LOWPOWER_MAKE) clock-report
+
+# CI: synthesis through global placement with the floorplan and CI checks,
+# the early sign-off of the placed design and the equivalence of the placed
+# netlist with release 1.3's RTL
+lowpower-ci-flow: lowpower-sources
+	$(LOWPOWER_MAKE) ci-flow
+
+lowpower-early: lowpower-sources
+	$(LOWPOWER_MAKE) early
+
+lowpower-equivalence: lowpower-sources
+	$(LOWPOWER_MAKE) equivalence
+
+# Release 1.3's configuration repeats 1.0's tables below its own
+lowpower-config-check:
+	python3 eco/check_config.py signoff/goshawk_mfb.toml $(LOWPOWER_CONFIG)
+
+lowpower-signoff: lowpower-final lowpower-config-check
+	signoff run $(LOWPOWER_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+lowpower-own-signoff: lowpower-final
+	$(LOWPOWER_MAKE) own-signoff
+
+# Timing alone, between layouts
+lowpower-timing: lowpower-final
+	signoff run $(LOWPOWER_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff/lowpower-timing
+
+lowpower-layout-picture: lowpower-final
+	python3 flow/picture.py $(LOWPOWER_FINAL_DEF) doc/layout_lowpower.png $(LOWPOWER_RESULTS)/slices.tsv
+
+lowpower-ci: lowpower-config-check lowpower-ci-flow lowpower-equivalence lowpower-early
+
+# Release 1.3 takes release 1.1's slot on the chip, so its LEF is held to
+# 1.1's, whose views are made first
+.PHONY: lowpower-reference-views lowpower-views lowpower-views-check-faults
+lowpower-reference-views:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-views GRADE_INNER=1 LOWPOWER_INNER=1
+
+lowpower-views: lowpower-final lowpower-reference-views
+	$(LOWPOWER_MAKE) views VIEWS_REFERENCE_LEF=$(ECO_VIEWS_DIR)/goshawk_mfb.lef
+
+lowpower-views-check-faults: lowpower-final lowpower-reference-views
+	$(LOWPOWER_MAKE) views-check-faults VIEWS_REFERENCE_LEF=$(ECO_VIEWS_DIR)/goshawk_mfb.lef
+
+# make views takes release 1.3 too, from the top level alone
+ifndef ECO_INNER
+views: lowpower-views
+endif

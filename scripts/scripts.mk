@@ -11,7 +11,7 @@ OWN_STAGES := 6_final 5_route 5_3_fillcell 5_2_route 5_2_drt 5_1_grt 4_cts 3_pla
 OWN_DB ?= $(firstword $(wildcard $(OWN_STAGES:%=$(FLOW_RESULTS)/%.odb)) $(FLOW_RESULTS)/6_final.odb)
 OWN_NETLIST ?= $(NETLIST)
 OWN_RESULTS ?= $(FLOW_RESULTS)
-SIMULATION_MODELS := sim/ICGx1_ASAP7_75t_L.v sim/fakeram7_64x256.v sim/fakeram7_256x256.v sim/fakeram_256x128.v
+SIMULATION_MODELS := sim/ICGx1_ASAP7_75t_L.v sim/ICGx4_ASAP7_75t_SL.v sim/fakeram7_64x256.v sim/fakeram7_256x256.v sim/fakeram_256x128.v
 
 .PHONY: scan-shift reset-xprop check-targets check-clock-tree check-pin-sides check-routed-slices own-signoff own-signoff-faults
 
