@@ -14,7 +14,7 @@ The block is one flat hard macro in ASAP7, timed at 943 ps (1.06 GHz) at the SS
 corner. Release 1.2 is a faster speed grade of release 1.1, the same function
 on the same die and pins, timed at 869 ps (1.15 GHz). Release 1.3 is release
 1.1's function with the clock of each SRAM macro gated by that macro's own
-enable, for power, laid out afresh at 943 ps on release 1.1's die and pins
+enable, laid out afresh at 943 ps on release 1.1's die and pins
 (`SRAM clock gates (release 1.3)`_). It holds seven SRAM macros and about 44,000 placed cells (43,836 in
 run L22, with four statistics multipliers). The ports,
 registers and ring commands are given in the interface specification
@@ -584,8 +584,9 @@ synchronizer's first stage. In mode ``shift`` both clocks run at 10 ns with
 Clock gates
 -----------
 
-Clock gates sit on the statistics unit, the solver, the staging register, the
-history write-back delay line and the lane pipeline. Each is an ASAP7
+Five clock gates sit on the statistics unit, the solver, the staging register,
+the history write-back delay line and the lane pipeline (release 1.3 adds one
+at each SRAM). Each is an ASAP7
 integrated clock gate behind the wrapper ``goshawk_clock_gate``, with its test
 enable on ``scan_en``. A gate's enable covers every cycle in which a register
 behind it can change. In release 1.0 to 1.2 the SRAMs' clocks run freely and
@@ -605,22 +606,38 @@ arbiters, the requesters, the register map and the ring protocol are release
   that drives the macro's ``ce_in``: the OR of the grants of the macro's
   requesters in `Memory access and arbitration`_ (lane read, write-back,
   init sweep, statistics, solver, ``RELOAD`` and the ring's ``READ_SRAM`` and
-  ``WRITE_SRAM``). The macro gets a rising edge of ``clk`` in exactly the
-  cycles in which ``ce`` is high, and none in the others.
+  ``WRITE_SRAM``). With ``scan_en`` low the macro gets a rising edge of
+  ``clk`` in exactly the cycles in which ``ce`` is high, and none in the
+  others.
+* Reason. Sign-off's power of release 1.1 on the workload at 943 ps (run L68) is 42.09
+  mW, of which 18.5 mW is the fixed SRAM estimate and 19.97 mW the internal
+  power of the seven macros' clock pins. Each macro's view charges 1.345 pJ on
+  every clock edge whatever ``ce_in`` does, while the workload enables the
+  macros in 3 to 5% of cycles. The gates remove the other edges.
 * Function. A macro acts only on an edge with ``ce`` high and keeps its read
   data otherwise, so the edges that the gate removes are edges on which the
   macro did nothing. Every port and every register therefore behaves cycle for
   cycle as in release 1.1, in every mode of operation: frames, tap-set swaps,
   solver and statistics traffic, the init sweep and the ring's bring-up access
   to every word.
-* Resets. The gates have no reset. A core reset holds every requester's grant
-  low, so the macros get no edge in reset, and the init sweep's first write
-  opens the gates. A ring access in the first cycle after a reset ends is
-  clocked like any other.
-* Timing. The gate's enable is set up at the gate's clock edge, which runs
-  ahead of the registers by the SRAM clock advance (doc/clocking.rst), and the
-  gate's own delay is counted in that advance. The enable is held after the
-  same edge at every corner.
+* Resets. The gates have no reset and follow ``ce`` through a reset as in any
+  other cycle. A request granted in the cycle before a core reset takes hold
+  can still clock its macro in the reset's first cycle, as in release 1.1, and
+  the init sweep rewrites that word with every other. During the sweep each
+  gate opens in the cycles that the sweep writes. A ring command waits for the
+  end of the sweep (`Ring and command execution`_), so its first access to a
+  macro falls at the earliest in the fourth cycle after ``init_busy`` falls,
+  and it is clocked like any other access. A ring reset alone does not touch
+  the core's side of the macros.
+* Timing. The macro's clock pin runs ahead of the registers by the SRAM clock
+  advance (doc/clocking.rst), and the gate's delay is part of it, so the
+  gate's own clock pin runs earlier still by that delay. The enable must be
+  set up at that earlier edge and held after it at every corner.
+* Cell. The wrapper instantiates ``ICGx1_ASAP7_75t_L``, which would take about
+  150 ps at SS with a 300 ps edge to drive the macro's 25 fF clock pin. The
+  layout sizes each of the seven SRAM gates to ``ICGx4_ASAP7_75t_SL`` (about
+  45 ps) and places it at its macro's clock pin. The other gates keep
+  ``ICGx1_ASAP7_75t_L``.
 * Scan shift. ``scan_en`` high opens every gate, the SRAMs' too, so in mode
   ``shift`` every macro is clocked on every shift edge, as in release 1.1, and
   acts on the ``ce`` and ``we`` that the shifted registers give. A shift
