@@ -335,6 +335,168 @@ reads 37.5 ps of skew at the ``clk`` flops at SS and 20.6 ps at FF (L69),
 and sign-off's clock skew is 24.7 ps. Sign-off's setup slack is +46.5 ps at
 SS in ``func`` and its hold slack +16.6 ps at FF (L69).
 
+Release 1.3
+-----------
+
+Release 1.3 clocks each SRAM through a gate of its own (specification, "SRAM
+clock gates (release 1.3)"). The tree is built with release 1.0's settings,
+and ``flow/pre_cts.tcl`` takes each gate's clock pin off the tree in place of
+its macro's. After the tree, ``flow/post_cts.tcl`` sizes each of the seven
+gates to ``ICGx4_ASAP7_75t_SL``, places it beside its macro's clock pin and
+drives it from a tap of the register tree through one ``BUFx12f`` buffer
+that stands beside the tap's driver. The tap is chosen so that the macro's
+clock pin, through the gate, arrives 40 ps ahead of the registers around the
+macro at SS, as in release 1.0, so the gate's delay is counted in the advance
+and the gate's own clock pin runs ahead by the advance plus that delay.
+
+The wrapper's ``ICGx1_ASAP7_75t_L`` took 148 ps at SS, with a 316 ps edge,
+to drive the macro's 25 fF pin, which no tap of the tree could hide. The
+``ICGx4`` in SLVT takes about 45 ps with a 75 ps edge (57 ps at the pin).
+The buffer beside the pin that release 1.0 has is left out, since it would
+add its own delay to the gate's: the one buffer then drives up to 200 um of
+trunk from the root near the south edge to the gate at the north edge, and
+the gate's clock pin sees a 70 to 125 ps edge on placement estimates. Even
+from the tree's root net the pick fell short of its aim for four macros, by
+up to 14.8 ps (the log of L74: ``u_hist_a0.u_macro clock at 176.0 ps, 14.8
+ps from its aim of 161.2, on clknet_0_clk``). On the routed block the
+advances come out as large as release 1.2's:
+
+.. list-table:: SRAM clock arrival against its own registers, routed block (L74, extracted wires, OCV derates off)
+   :header-rows: 1
+
+   * - SRAM
+     - SS arrival (ps)
+     - SS advance on launch / capture (ps)
+     - FF arrival (ps)
+     - FF advance on launch / capture (ps)
+   * - ``u_hist_a0``
+     - 161.8
+     - 39.2 / 39.6
+     - 104.6
+     - 19.2 / 18.5
+   * - ``u_hist_a1``
+     - 159.1
+     - 41.8 / 42.2
+     - 101.5
+     - 22.3 / 21.6
+   * - ``u_hist_b0``
+     - 161.1
+     - 39.9 / 40.3
+     - 103.3
+     - 20.5 / 19.8
+   * - ``u_hist_b1``
+     - 163.7
+     - 37.2 / 37.6
+     - 101.8
+     - 22.1 / 21.3
+   * - ``u_taps``
+     - 143.8
+     - 57.4 / 59.6
+     - 87.9
+     - 34.4 / 35.9
+   * - ``u_acc_lo``
+     - 147.5
+     - 56.3 / 53.8
+     - 91.4
+     - 33.4 / 32.2
+   * - ``u_acc_hi``
+     - 157.2
+     - 45.7 / 44.5
+     - 100.4
+     - 23.2 / 23.4
+
+Each gate's enable is set up at the gate's own clock edge. Sign-off's worst
+setup slack at a gate's enable is +170.7 ps at SS (``u_hist_a1``, from
+``u_input.started_q``) and its worst hold slack +146.6 ps at FF
+(``u_hist_b1``, from ``u_init.sweep_q``), against a worst setup slack of
++57.9 ps for the whole block at SS (L74).
+
+.. list-table:: Insertion delay at the flops, routed block (L74)
+   :header-rows: 1
+
+   * - clock and branch
+     - flops
+     - SS min / mean / max (ps)
+     - SS spread (ps)
+     - FF min / mean / max (ps)
+     - FF spread (ps)
+   * - ``clk``, all
+     - 6,107
+     - 189.1 / 198.7 / 207.6
+     - 18.5
+     - 113.2 / 122.2 / 130.3
+     - 17.1
+   * - ``clk``, ungated
+     - 581
+     - 193.3 / 197.9 / 206.6
+     - 13.3
+     - 114.9 / 119.5 / 127.8
+     - 12.9
+   * - ``clk``, staging gate
+     - 256
+     - 203.8 / 205.5 / 206.9
+     - 3.1
+     - 121.6 / 124.2 / 125.7
+     - 4.2
+   * - ``clk``, history line gate
+     - 1,216
+     - 196.3 / 200.9 / 205.9
+     - 9.6
+     - 120.7 / 124.4 / 128.7
+     - 8.0
+   * - ``clk``, lane gate
+     - 1,224
+     - 189.1 / 196.9 / 205.1
+     - 16.0
+     - 113.2 / 119.8 / 126.5
+     - 13.3
+   * - ``clk``, solver gate
+     - 1,486
+     - 189.5 / 193.2 / 198.1
+     - 8.5
+     - 116.2 / 119.2 / 122.4
+     - 6.2
+   * - ``clk``, statistics gate
+     - 1,344
+     - 199.5 / 203.2 / 207.6
+     - 8.1
+     - 122.4 / 126.5 / 130.3
+     - 7.9
+   * - ``ring_clk``
+     - 153
+     - 63.1 / 64.1 / 65.3
+     - 2.3
+     - 40.0 / 41.2 / 42.7
+     - 2.7
+
+The spread over all ``clk`` flops is 18.5 ps at SS, within the builder's
+bound of 20 ps, where release 1.2 had 25.3 ps.
+
+Lane branch spread
+~~~~~~~~~~~~~~~~~~
+
+In release 1.2 (L69) the lane branch spread 19.9 ps at SS against 8.3 ps at
+FF. We traced it with ``flow/clock_branch.tcl``, which lists every buffer of
+a gated branch with its input edge, load and the arrivals below it
+(``make clock-branch``, which runs it at SS and FF). The lane branch has four levels
+below its gate. In L69 one third-level net, ``clknet_3_2__f__07925_``, is
+driven by a ``BUFx5_ASAP7_75t_SL`` into 11 leaf buffers, all of them
+``BUFx5`` as well, where the rest of the branch has ``BUFx12`` to ``BUFx24``
+on its third level. At SS the weak driver gives its leaf buffers a 47 ps
+edge (28 ps at FF), and the weak leaf buffers then take about 37 ps where
+the strong ones take 30. The flops behind those leaves arrive at 231 to
+234 ps, about 10 ps after the rest of the branch at SS and only 3 ps after
+it at FF: a small buffer's delay grows faster with its input edge and its
+load at SS than a large one's. The spread is thus the tree builder's choice
+of small buffers on one sub-branch, not wire or placement.
+
+In release 1.3 (L74) the branch has no buffer below ``BUFx8`` on its upper
+levels and spreads 16.0 ps at SS and 13.3 ps at FF, in step with the
+corners' delays. What is left comes from its two second-level nets, which
+drive five and three third-level buffers over 19 and 9 fF of wire. The fix
+for release 1.2, a resize of the eleven ``BUFx5`` cells after the tree, was
+not needed here and is not made to release 1.2, which stays as released.
+
 Open
 ----
 

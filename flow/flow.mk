@@ -34,7 +34,7 @@ CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl
 ROUTE_SCRIPTS := flow/pre_global_route.tcl
 
 .PHONY: synth outline floorplan place cts ci-flow equivalence early floorplan-check check-slices ci-checks floorplan-picture \
-    global-route route eco final clock-report timing-report layout-picture signoff signoff-timing congestion-margin
+    global-route route eco final clock-report clock-branch timing-report layout-picture signoff signoff-timing congestion-margin
 
 # Synthesis
 $(NETLIST): $(RTL_FILES) tools/synth.tcl $(sort $(FLOW_SDC) constraints/flow.sdc constraints/interface.sdc) $(wildcard design.json)
@@ -154,6 +154,17 @@ clock-report:
 	    log=$(FLOW_BUILD)/reports/clock_$(basename $(notdir $(CHECK_DB)))_$$corner.log; \
 	    $(CHECK_ENV) CORNERS=$$corner $(LAYOUT_SCRIPT) flow/clock_report.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
 	    sed -n '/^clock report:/,$$p' $$log; \
+	done
+
+# Buffers of one gated branch of the clk tree, at SS and FF
+BRANCH_GATE ?= u_lane_gate.u_icg
+clock-branch:
+	mkdir -p $(FLOW_BUILD)/reports
+	for corner in slow fast; do \
+	    log=$(FLOW_BUILD)/reports/branch_$(basename $(notdir $(CHECK_DB)))_$$corner.log; \
+	    $(CHECK_ENV) CORNERS=$$corner BRANCH_GATE=$(BRANCH_GATE) $(LAYOUT_SCRIPT) flow/clock_branch.tcl > $$log 2>&1 \
+	        || { tail -5 $$log; exit 1; }; \
+	    sed -n '/^clock branch:/,$$p' $$log; \
 	done
 
 floorplan-check:

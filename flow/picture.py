@@ -2,7 +2,9 @@
 """Floorplan picture of a layout DEF: macros, sliced lane registers, other
 flops, logic, placement blockages and pins, one pixel per 0.2 um, with the
 gcells of a congestion report on top. With BASE_DEF set, the cells that
-that earlier layout lacks are marked, each with a 1 um border.
+that earlier layout lacks are marked, each with a 1 um border; with
+MARK_CELLS set, the cells whose names match that pattern, each with a 2 um
+border.
 
 picture.py LAYOUT.def PICTURE.png [slices.tsv] [congestion.rpt]"""
 
@@ -62,6 +64,7 @@ def main(def_path, png_path, slot_path=None, congestion_path=None):
     if os.environ.get("BASE_DEF"):
         base_text = open(os.environ["BASE_DEF"]).read().split("\nCOMPONENTS")[1].split("END COMPONENTS")[0]
         base = set(re.findall(r"^\s*- (\S+) ", base_text, re.M))
+    marked = re.compile(os.environ["MARK_CELLS"]) if os.environ.get("MARK_CELLS") else None
     for match in re.finditer(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", components):
         name, master, x, y, orient = match.groups()
         if master not in sizes or master.startswith(("TAPCELL", "FILL", "DECAP")):
@@ -74,6 +77,8 @@ def main(def_path, png_path, slot_path=None, congestion_path=None):
         layers[kind].append((float(x) / dbu, float(y) / dbu, w, h))
         if base is not None and name not in base:
             layers["new"].append((float(x) / dbu - 1, float(y) / dbu - 1, w + 2, h + 2))
+        if marked and marked.fullmatch(name):
+            layers["new"].append((float(x) / dbu - 2, float(y) / dbu - 2, w + 4, h + 4))
     for kind in ("logic", "flop", "macro", "sliced", "new"):
         for x, y, w, h in layers[kind]:
             fill(x, y, x + w, y + h, COLOURS[kind])

@@ -16,12 +16,21 @@ LOWPOWER_FINAL_GDS := $(LOWPOWER_BUILD)/final/goshawk_mfb.gds
 LOWPOWER_NETLIST := $(LOWPOWER_BUILD)/synth/goshawk_mfb.v
 
 # Sources: release 1.1's patched copy with the SRAM gates applied
+# The copy is made aside and only files whose content changed are replaced,
+# so that the layout is not redone for a new date alone.
 $(LOWPOWER_SRC)/applied: $(ECO_SRC)/applied $(LOWPOWER_PATCHES)
-	rm -rf $(LOWPOWER_SRC) && mkdir -p $(LOWPOWER_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_SRC)/tb $(LOWPOWER_SRC)/
+	rm -rf $(LOWPOWER_SRC).new && mkdir -p $(LOWPOWER_SRC).new $(LOWPOWER_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_SRC)/tb $(LOWPOWER_SRC).new/
 	for patch in $(LOWPOWER_PATCHES); do \
-	    patch --quiet --forward --no-backup-if-mismatch -p1 -d $(LOWPOWER_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	    patch --quiet --forward --no-backup-if-mismatch -p1 -d $(LOWPOWER_SRC).new < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
+	cd $(LOWPOWER_SRC).new && find . -type f | while read -r file; do \
+	    cmp -s "$$file" "../src/$$file" || { mkdir -p "../src/$$(dirname "$$file")" && cp "$$file" "../src/$$file"; }; \
+	done
+	cd $(LOWPOWER_SRC) && find . -type f ! -name applied | while read -r file; do \
+	    test -e "../src.new/$$file" || rm "$$file"; \
+	done
+	rm -rf $(LOWPOWER_SRC).new
 	touch $@
 
 $(LOWPOWER_DESIGN): lowpower/design.py $(ECO_DESIGN)
@@ -85,8 +94,10 @@ lowpower-own-signoff: lowpower-final
 lowpower-timing: lowpower-final
 	signoff run $(LOWPOWER_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff/lowpower-timing
 
+# Picture of the final layout, the SRAM clock gates marked
 lowpower-layout-picture: lowpower-final
-	python3 flow/picture.py $(LOWPOWER_FINAL_DEF) doc/layout_lowpower.png $(LOWPOWER_RESULTS)/slices.tsv
+	MARK_CELLS='u_(hist_[ab][01]|taps|acc_lo|acc_hi)\.u_clock_gate\.u_icg' \
+	    python3 flow/picture.py $(LOWPOWER_FINAL_DEF) doc/layout_lowpower.png $(LOWPOWER_RESULTS)/slices.tsv
 
 lowpower-ci: lowpower-config-check lowpower-ci-flow lowpower-equivalence lowpower-early
 
@@ -106,3 +117,58 @@ lowpower-views-check-faults: lowpower-final lowpower-reference-views
 ifndef ECO_INNER
 views: lowpower-views
 endif
+
+# SRAM gate checker: the bench's runs on release 1.3's RTL with an ungated
+# copy of every macro bound in beside it (tb/lowpower/sram_gate_check.sv),
+# each run again with scan_en held high, and the gate tests alone with the
+# checker's notes of where each access fell. RTL only: the netlists have no
+# hierarchy to bind into.
+LOWPOWER_CHECK_DIR := $(LOWPOWER_BUILD)/sram-check
+LOWPOWER_CHECK_SOURCES = tb/lowpower/sram_gate_check.sv $(LOWPOWER_SRC)/tb/goshawk_mfb_tb.sv
+LOWPOWER_CHECK_TIMEOUT ?= 900
+LOWPOWER_CHECK_FAULTS := enable_high ce_late test_enable_inverted gate_bypassed write_not_clocked test_enable_ignored
+
+# Words: log, RTL files, plusargs
+lowpower_check_run = timeout $(LOWPOWER_CHECK_TIMEOUT) $(call simulation,goshawk_sram_check,$(LOWPOWER_CHECK_SOURCES) $(2) $(SIMULATION_MODELS) $(3)) > $(1) 2>&1
+
+# A run passes with its exit status, the bench's pass line, a pass line from
+# each of the seven checkers and no failure line. Words: status, log
+lowpower_check_passed = test $(1) -eq 0 && grep -q '^BENCH PASS' $(2) && test "$$(grep -c '^SRAM CHECK PASS' $(2))" -eq 7 && ! grep -q 'SRAM CHECK FAIL' $(2)
+
+.PHONY: lowpower-sram-check lowpower-sram-check-faults
+lowpower-sram-check: $(LOWPOWER_SRC)/applied $(LOWPOWER_DESIGN)
+	rm -rf $(LOWPOWER_CHECK_DIR)/runs && mkdir -p $(LOWPOWER_CHECK_DIR)/runs
+	runs="$$(python3 -c 'import json, sys; print(" ".join(run.replace(" ", ",") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(LOWPOWER_DESIGN))"; \
+	status=0; \
+	for level in low high; do \
+	    for run in $$runs; do \
+	        log=$(LOWPOWER_CHECK_DIR)/runs/$$(echo $$run | sed "s/+test=//g; s/+//g").scan_en_$$level.log; \
+	        plusargs="$$(echo $$run | tr , ' ')$$(test $$level = high && echo ' +scan_en_high')"; \
+	        $(call lowpower_check_run,$$log,$(LOWPOWER_RTL_FILES),$$plusargs); result=$$?; \
+	        if $(call lowpower_check_passed,$$result,$$log); then echo "pass  $$plusargs"; \
+	        else echo "FAIL  $$plusargs (see $$log)"; status=1; fi; \
+	    done; \
+	done; \
+	log=$(LOWPOWER_CHECK_DIR)/runs/sram_gate.notes.log; \
+	$(call lowpower_check_run,$$log,$(LOWPOWER_RTL_FILES),+test=sram_gate +sram_check_events); result=$$?; \
+	if $(call lowpower_check_passed,$$result,$$log); then echo "pass  +test=sram_gate +sram_check_events"; \
+	else echo "FAIL  +test=sram_gate +sram_check_events (see $$log)"; status=1; fi; \
+	grep -h '^SRAM CHECK' $(LOWPOWER_CHECK_DIR)/runs/*.log > $(LOWPOWER_CHECK_DIR)/summary.txt; \
+	exit $$status
+
+# The checker on copies of the RTL with one fault planted in an SRAM gate
+# (tb/lowpower/plant_fault.py), over the gate tests alone. Passes only when
+# the checker reports every fault, whether or not the bench sees it.
+lowpower-sram-check-faults: $(LOWPOWER_SRC)/applied
+	rm -rf $(LOWPOWER_CHECK_DIR)/faults && mkdir -p $(LOWPOWER_CHECK_DIR)/faults
+	status=0; \
+	for fault in $(LOWPOWER_CHECK_FAULTS); do \
+	    dir=$(LOWPOWER_CHECK_DIR)/faults/$$fault; \
+	    plusargs="$$(python3 tb/lowpower/plant_fault.py $$fault $(LOWPOWER_SRC)/rtl $$dir/rtl)" || exit 1; \
+	    $(call lowpower_check_run,$$dir/run.log,$(addprefix $$dir/,$(RTL_FILES)),+test=sram_gate $$plusargs); \
+	    bench=$$(grep -q '^BENCH PASS' $$dir/run.log && echo passes || echo fails); \
+	    if grep -q '^SRAM CHECK FAIL' $$dir/run.log; then \
+	        echo "caught      $$fault (the bench $$bench): $$(grep -m1 '^SRAM CHECK FAIL' $$dir/run.log)"; \
+	    else echo "NOT CAUGHT  $$fault (the bench $$bench)"; status=1; fi; \
+	done; \
+	exit $$status

@@ -811,6 +811,32 @@ the tracks over the capacity for each draw, and setup and hold are draw 1's.
      - 19,660
      - 45,256
 
+   * - L74
+     - release 1.3: the SRAM clock gates, release 1.1's RTL with
+       ``eco/sram_gate.patch`` placed afresh with 1.0's settings and the
+       gates hung at the macros' clock pins (`l74_sram_gates.rst`); whole
+       sign-off but the record
+     - GDS, whole sign-off
+     - +51.9
+     - 0
+     - +19.2
+     - 3 on 3
+     - 0
+     - 19,441
+     - 42,487
+
+   * - L75
+     - L74 with the rails' via stacks left out under every second M5 strap
+       pair in lane 1's rows (`l75_grid_attempt.rst`); not kept
+     - global route
+     - -
+     - -
+     - -
+     - 4 on 4
+     - -
+     - -
+     - -
+
 L12 repeats L10 from the floorplan on, at 8 threads, with the tree's options
 moved into the tools' make include: its final DEF is equal to L10's byte for
 byte, and so are those of L14 and L16, which rebuilt L12 after the trials L13
@@ -820,7 +846,7 @@ cells and 6,243 registers as L2's, its DEF was equal to L12's byte for byte
 and its GDS to L18's shape for shape. L2 to L22 share L2's netlist.
 
 The speed grade's final layout is L69; L71 and L73 rebuilt it with the same
-DEF.
+DEF. Release 1.3's final layout is L74.
 
 The final layout is L65; L66 rebuilt it from a clean clone of the release
 commit with the same DEF. Sign-off's own timing of it, on its extraction at all
