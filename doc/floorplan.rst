@@ -646,3 +646,33 @@ with no marker.
 
 The grid is unchanged, and the static drop is 0.94% on the worst rail at
 44.05 mW, against 0.87% at 42.09 mW for release 1.1 (L69).
+
+Release 1.3
+-----------
+
+Release 1.3 gates each SRAM's clock and is placed and routed afresh on
+release 1.1's die, pins and power grid, with 1.0's settings
+(``flow/config_lowpower.mk`` includes ``flow/config.mk`` and only states that
+seven SRAM gates are expected). The netlist is the patched RTL's with the
+seven gates, 35,223 cells from synthesis.
+
+The only new placement is that of the gates. The tree step puts each gate in
+the channel beside its macro's clock pin, 2.5 um from the macro's edge at the
+pin's height, where release 1.0 puts the second buffer of the SRAM clock, and
+the detailed placer legalizes it there. The one buffer that drives it stands
+beside the tree's root near the south edge, so the seven trunks run north
+across the band to the macros (doc/layout_lowpower.png marks the gates).
+
+The block has 42,487 placed cells at a design area of 19,441 um2 (58%), and
+10,679 of them are SLVT (25.1%) (L74). Global routing ends 3 tracks over its
+derated capacity on 3 gcell edges, each one track over with free tracks, two
+of them on the M5 strap column at x = 83.9 um in lane 1's rows, and detailed
+routing closes with no marker. One change to the grid was tried against the
+cause that L70 found: the rails' via stacks were left out under every second
+M5 strap pair in lane 1's rows from the history read columns to past the tap
+read columns, keeping the straps and everything above them (L75). The
+overflow moved 1 um east, off the strap column, and grew to 4 edges, so the
+read traffic fills those gcells on its own, and the grid was kept as it is.
+
+The static drop is 0.654% on VDD and 0.649% on VSS at 22.8 mW (L74), worst
+at the clock tap buffers beside the tree's root.

@@ -576,6 +576,123 @@ ends alone, so its largest changes on the outputs, up to 252.8 ps at
 figures in the Liberty row and the table above are read at the same point
 in both models instead.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.1's function with the clock of each SRAM gated by
+that SRAM's own chip enable (the specification, section SRAM clock gates
+(release 1.3)). The register map, the ring protocol and the core period of
+943 ps are 1.1's. The block is placed and routed afresh (run L74) on 1.1's
+die, pins and power grid with 1.0's layout settings, so the chip can take it
+in 1.1's slot. Sign-off of L74 reads +57.9 ps of setup slack at SS in
+``func`` and +18.8 ps of hold slack at FF.
+
+``make views`` writes the 1.3 views under build/lowpower/views and checks
+them as 1.0's are, and on L74 the check passes. It also holds the LEF to
+1.1's in size, pins and supply pins, and the two LEF files are equal byte for
+byte. ``make lowpower-views-check-faults`` fails, as it must, on each damaged
+copy of the 1.3 views.
+
+.. list-table:: What changes for the chip in release 1.3 (L74)
+   :header-rows: 1
+
+   * - view or figure
+     - change
+   * - LEF
+     - none: equal to 1.1's byte for byte
+   * - GDS, netlist, SPEF
+     - placed and routed afresh inside the same die, pins and grid. The
+       block has 42,487 placed cells, 25.1% of them SLVT (1.1: 43,620 and
+       21.2%, L67), and the SPEF has 46,847 nets. Seven clock gates
+       (``ICGx4_ASAP7_75t_SL``) stand at the SRAMs' clock pins. An ECO made on
+       1.1's layout does not carry over.
+   * - Liberty
+     - same pins and arcs at SS, TT and FF (823 arcs and capacitances in
+       each model). The table below gives the main arcs.
+   * - power and drop
+     - 22.79 mW at TT on the workload (1.1: 42.09 mW), of which 18.5 mW is
+       the specification's fixed SRAM estimate. Static drop 0.65% on the
+       worst rail (1.1: 0.87%), which leaves the chip's grid 1.35% (9.4 mV)
+       of the 2% budget. The saving follows the SRAMs' share of enabled
+       cycles, which is the workload's: with fewer idle cycles it is
+       smaller.
+   * - scan chains
+     - chains 0 to 6 hold 873, 872, 873, 872, 873, 872 and 872 flops and
+       chain 7 holds 153. Data comes out of ``scan_out[0]``, ``scan_out[2]``,
+       ``scan_out[4]`` and ``scan_out[7]`` inverted (1.1: ``scan_out[2]``
+       and ``scan_out[7]``). Every chain has a new order, which the chain
+       description view gives.
+   * - scan test
+     - in shift the SRAM gates are open, as every gate is, so each macro is
+       clocked on every shift edge and may write any word, as in 1.1. The
+       chip's test program must follow scan test with a core reset and its
+       init sweep before it relies on SRAM contents. A stuck-at fault that
+       stops an SRAM's clock shows only through the SRAM, which scan
+       patterns treat as a black box, so a memory test over the ring (or
+       built-in memory self-test at chip level) is needed to find it.
+   * - software
+     - none: the register map is 1.1's
+
+.. list-table:: Timing model arcs of release 1.1 (L67) and release 1.3 (L74),
+   in ps
+   :header-rows: 1
+
+   * - arc
+     - 1.1 SS
+     - 1.3 SS
+     - 1.1 FF
+     - 1.3 FF
+   * - ``clk`` insertion, late (``max_clock_tree_path``)
+     - 196.8
+     - 192.0
+     - 127.3
+     - 123.2
+   * - ``clk`` insertion, early (``min_clock_tree_path``)
+     - 117.9
+     - 123.4
+     - 80.4
+     - 77.9
+   * - ``clk`` minimum period
+     - 899.8
+     - 891.1
+     - 525.1
+     - 539.6
+   * - ``cmd_data[0]`` clock-to-output
+     - 333.4
+     - 335.6
+     - 188.8
+     - 188.7
+   * - ``cmd_data`` clock-to-output, worst bit
+     - 363.5 (bit 15)
+     - 366.2 (bit 19)
+     - 211.1 (bit 15)
+     - 203.3 (bit 19)
+   * - ``res_data`` setup, worst bit
+     - -34.2 (bit 3)
+     - -25.5 (bit 1)
+     - -37.6 (bit 25)
+     - -27.0 (bit 1)
+   * - ``res_data`` hold, worst bit
+     - 99.6 (bit 14)
+     - 104.1 (bit 5)
+     - 80.3 (bit 11)
+     - 74.7 (bit 5)
+   * - ``scan_out[0]`` to ``scan_out[6]`` clock-to-output, worst
+     - 341.4 (``scan_out[5]``)
+     - 319.6 (``scan_out[6]``)
+     - 196.2 (``scan_out[5]``)
+     - 186.6 (``scan_out[6]``)
+   * - ``scan_out[7]`` clock-to-output, from ``ring_clk``
+     - 167.4
+     - 147.7
+     - 95.3
+     - 86.0
+
+The arcs are read as for release 1.2 above, here by ``flow/liberty_arcs.py``,
+which gives 1.1's column as the table for 1.2 does. The budgets count from
+the mean clock arrival, 192.8 ps at SS and 119.7 ps at FF in sign-off (1.1:
+188.9 and 120.7, L67).
+
 Known limits
 ------------
 
