@@ -1,0 +1,409 @@
+Goshawk-MFB releases
+====================
+
+Goshawk-MFB has been released four times on the same 3:2 die, pins and
+supply pins. Release 1.0 is the block as specified. Release 1.1 adds the
+command clamp as an ECO on 1.0's final layout, release 1.2 is 1.1's function
+placed and routed afresh at an 869 ps clock, and release 1.3 is 1.1's function
+with each SRAM clocked through a gate of its own, placed and routed afresh at
+943 ps. The run table and the records of the runs that decided something are
+in runs/.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit eb7e8ff. The outline that goes with it is a core
+of 224.100 x 149.580 um (33,520.9 um2) from the scan-mapped netlist at 56%
+starting utilization and 3:2, in a die of 229.284 x 152.820 um (35,039.2
+um2), also 3:2 (floorplan). After the freeze an RTL change needs a reason
+from a report, a review or a failing test.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ee19399 (tag ``v1.0``), and it is signed off. ``make
+signoff SIGNOFF_ARGS=--release`` in a clean clone of that commit, with an
+empty build folder (run L66, 16 minutes 44 seconds), gave ``SIGNOFF PASS``
+with the release bars (29 checks passed, five not applicable, no pending
+item), and the project's own sign-off scripts passed 24 of 24 items. Its
+layout is that of run L65, whose figures the table gives, since the final DEF
+is equal byte for byte. The commits after ee19399 change records and
+documents only.
+
+``make views`` on the final database gives the hand-off views, each checked
+against the final DEF and netlist: GDS, LEF with the supply pins, Liberty at
+SS, TT and FF, the scan-inserted netlist, SPEF, SDC for the ``func`` and
+``shift`` modes and the scan chain description. The slice placement script
+and its placement check go with them (integration).
+
+.. image:: layout.png
+   :width: 480
+
+The closure of L24 to L65 made the die 3:2 around the frozen core. The hold
+repair on the scan shift paths uses one delay cell a link where one is needed
+(4,215 hold cells against 5,761), setup and hold margins are above L22's, and
+nineteen DRC draws checked 237 windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target (block implementation specification)
+     - limit
+     - measured (run)
+   * - core clock, setup at SS with 5% OCV and 28 ps uncertainty
+     - 943 ps
+     - +50.6 ps slack, both modes, SS, TT, FF (L65)
+   * - hold at FF and SS with 8 ps uncertainty
+     - 0 ps slack
+     - +18.2 ps at FF, +44.5 ps at SS (L65)
+   * - ring clock
+     - 5 ns
+     - +2,647 ps setup at SS, +19.1 ps hold at FF (L65)
+   * - scan shift, both clocks
+     - 10 ns
+     - +690.2 ps setup at SS; 8 chains flushed, 7 of 870 and 1 of 153 (L65)
+   * - latency, residual in to command out
+     - 10 cycles at most
+     - 8 cycles (testbench ``workload``)
+   * - throughput, one frame of 256 modes
+     - 128 cycles
+     - 128 cycles (testbench ``workload``)
+   * - outline, 3:2 from 56% starting utilization
+     - 3:2, 56%
+     - core 224.100 x 149.580 um (1.498), die 229.284 x 152.820 um (1.500),
+       55.6% starting utilization (L65)
+   * - die area
+     - 35,160 um2 at most
+     - 35,039 um2 (L65)
+   * - placed cells
+     - about 44,000 (ceiling 88,000)
+     - 43,316 (L65); 43,836 in L22
+   * - SLVT share of cells
+     - 35% at most
+     - 21.2% (L65)
+   * - static IR drop per rail
+     - 2%
+     - 0.80% on VDD, 0.87% on VSS at 42.1 mW (L65)
+   * - bit-slice registers from their slots
+     - 2 um, none moved
+     - 1,192 of 1,192 in their slots on the routed database (L65)
+   * - signal routing layers
+     - M1 to M7, M8 and M9 power only
+     - M2 to M7; DRC and LVS clean (L65)
+
+Five of sign-off's checks have nothing to judge here, and the report gives
+these reasons:
+
+* frozen: the configuration freezes nothing (no ECO is signed off against a
+  frozen design);
+* antenna: the kit has no antenna rules;
+* rebuilt: no rebuilt view is listed;
+* levels: no macro is a hardened block with a GDS and no netlist (the block
+  is flat, so flat timing across a hierarchy does not apply either);
+* faults: no fault is listed for this run.
+
+Open in release 1.0:
+
+* Global routing ends 11 tracks over the derated capacity on 11 gcell edges
+  (L65), against 6 on 6 in L22. The overflow sits on the grid's M5 strap
+  columns in the upper band and at the corners of the history mouth, where
+  the traffic between the macros runs. Every edge keeps free tracks and the
+  detailed router ends with no marker, but the aim of no overflow before
+  detailed routing is not met. At the platform's 25% reserve the placement is
+  115 tracks over on 113 edges (record of L24 to L65).
+* The kit's DRC deck for ASAP7 checks a sample of the die in each run, 74 of
+  368 windows of 10 um, drawn mostly where the cells are. Nineteen draws on
+  L65 reached 237 windows with no marker. The other 131, over the SRAMs and
+  in the top margin, are unchecked (run L65, DRC windows).
+* The SRAM views are typical only, so every figure at the macros' pins rests
+  on that view with a 10% derate and is an estimate. The kit has no SRAM
+  layout, so the GDS holds each macro as its abstract.
+* One mutant of the statistics unit survives because the term that it
+  changes is redundant (verification, Results).
+* Sign-off's equivalence of the RTL and the netlist (check ``rtl``) is not a
+  full proof: 663 of 20,496 compare points, product bits of the lanes, rest
+  on 20,000 random cycles. The layout netlist's own equivalence check (``make
+  equivalence``) proves the placed netlist equal to the RTL.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the command clamp (specification, Command clamp). Software
+limits every command to plus or minus ``COMMAND_LIMIT`` with
+``CONTROL.clamp_enable``, and a sticky ``STATUS.command_clamped`` records a
+clamped command. It is a functional ECO on the final 1.0 database (L65),
+built by ``make eco-final`` from patches in eco/ and a patch netlist added
+cell by cell (Release 1.1: the command clamp ECO), so that ``make`` still
+rebuilds 1.0 and ``make signoff`` signs off both releases. Its sign-off
+configuration, signoff/goshawk_mfb-clamp.toml, includes the same locked limits
+and freezes 1.0's ports, pin shapes, pin order, outline and placement.
+
+.. image:: layout_clamp.png
+   :width: 480
+
+The picture marks the cells that the ECO added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target of release 1.1
+     - limit
+     - measured (run)
+   * - cells added (sign-off's ``cells_added``)
+     - 500 at most
+     - 304 (L67; about 315 expected from the patch)
+   * - cells of 1.0 moved (``cells_moved``)
+     - 0
+     - 0; none removed or resized (L67)
+   * - ports, pins, pin order, outline, placement of 1.0
+     - unchanged
+     - frozen check passes (L67)
+   * - setup and hold, every corner and mode
+     - no loss against +50.6 ps and +18.2 ps
+     - +50.6 ps and +18.3 ps, the same paths as 1.0's (L67)
+   * - equivalence of the ECO netlist with the patched RTL's synthesis
+     - proved
+     - equiv passes; ``make eco-equivalence`` proves it too (L67)
+   * - global routing overflow, against 1.0's 11 tracks on 11 edges
+     - no increase
+     - incremental route of 404 nets with none; full route of the final
+       placement 4 on 4 edges, 1.0's final placement 20 on 19 (L67)
+   * - detailed routing markers; DRC windows with an ECO cell or net
+     - 0; all seen
+     - 0; 84 of 84 windows checked in the default draw and seeds 37, 21,
+       5, 2, 9, 15 and 26, no judged marker (L67)
+   * - scan: new flops in the core chains, balanced within 10%
+     - within 10%
+     - 17 flops; chains of 870 to 886 flops, shift simulation passes (L67)
+   * - latency and throughput
+     - 8 cycles, 128 cycles
+     - 8 and 128 (testbench ``workload`` and ``clamp``)
+   * - every other 1.0 target (Release 1.0 above)
+     - as 1.0
+     - met: 43,620 placed cells, 21.2% SLVT, 0.87% drop, 42.09 mW (L67)
+
+``make signoff SIGNOFF_ARGS=--record`` on commit 7486eac and the
+its records not yet committed (run L67, 28 minutes) gave ``SIGNOFF
+PASS goshawk_mfb: 28 passed`` and ``SIGNOFF PASS goshawk_mfb-clamp: 29
+passed``, with the project's own checks passing 24 of 24 items for each.
+
+Release 1.1 is commit e477dd7 (tag ``v1.1``), and it is signed off. ``make
+signoff SIGNOFF_ARGS=--release`` in a clean clone of that commit, with an
+empty build folder (run L68, 26 minutes 27 seconds), gave ``SIGNOFF PASS
+goshawk_mfb: 29 passed`` and ``SIGNOFF PASS goshawk_mfb-clamp: 30 passed``
+with the release bars, no pending item, and 24 of 24 own items for each. Its
+DEFs are equal to L67's. The commits after e477dd7 change records and the
+README only.
+
+Open in release 1.1, besides what 1.0 leaves open:
+
+* The incremental global route reports only the nets that it routes. The
+  overflow figure comes from a full route of each final placement, which
+  varies from run to run of the router by more than the ECO's change.
+* Two mutants survive: 1.0's redundant statistics term, and an inverted
+  scan enable on the lanes' clock gate, which no port shows (verification,
+  Release 1.1: the command clamp).
+* No formal comparison of the ECO netlist with 1.0's with the clamp held off
+  was run. That behaviour rests on the eleven 1.0 runs on the patched RTL
+  and netlist. No ATPG was run for either release.
+* ``scan_out[2]`` now gives its data inverted (chain 2 holds 871 flops), and
+  the timing model's ``scan_out[5]`` arc moved by up to 34 ps (integration,
+  Release 1.1).
+
+Release 1.2
+-----------
+
+Release 1.2 is a speed grade of release 1.1 for the chip's faster bin: the
+same patched RTL (built by make under build/eco/src), bench, cases, register
+map and ring protocol, at an 869 ps core clock (1.15 GHz) on 1.1's die, pins
+and supply pins. ``make grade-final`` builds it in build/g1150 with the flow
+of 1.0, its settings (``flow/config_1150.mk``, which takes 1.0's unchanged)
+and its constraints (``constraints/*_1150.sdc``, 869 ps, the port budgets at
+their absolute values). Its sign-off configuration,
+signoff/goshawk_mfb-1150.toml, includes the same locked limits, freezes
+1.1's ports, pins, pin order and outline, holds ``period_ns`` to 0.869 and
+records the power. ``make views`` gives its hand-off views under
+build/g1150/views and compares its LEF with 1.1's.
+
+.. image:: layout_1150.png
+   :width: 480
+
+.. list-table::
+   :header-rows: 1
+
+   * - target of release 1.2
+     - limit
+     - measured (run)
+   * - core clock, setup at SS with 5% OCV and 28 ps uncertainty
+     - 869 ps
+     - +46.5 ps slack at SS, +231.3 ps at TT, +267.4 ps at FF in ``func``;
+       +593.2 ps at SS in ``shift`` (L69)
+   * - hold at FF and SS with 8 ps uncertainty
+     - 0 ps slack
+     - +16.6 ps at FF, +27.0 ps at TT, +43.9 ps at SS (L69)
+   * - die, pins, pin order, supply pins
+     - release 1.1's
+     - frozen check passes; LEF equal to 1.1's in size, 95 pins and both
+       supply pins with 11 shapes each (L69, views check)
+   * - SLVT share of cells
+     - 35% at most
+     - 30.7%, 13,908 of 45,256 cells (L69; 1.1: 21.2%)
+   * - static IR drop per rail
+     - 2%
+     - 0.87% on VDD, 0.94% on VSS at 44.05 mW (L69; 1.1: 0.87% at 42.09
+       mW)
+   * - scan, 8 chains, shift at 100 MHz
+     - all chains flushed
+     - 872 or 873 flops on ``clk``, 153 on ``ring_clk``; shift simulation
+       passes (L69)
+   * - ring clock 5 ns; latency and throughput
+     - 10 cycles, 128 cycles
+     - 8 and 128 cycles with the bench at 0.869 ns (L69)
+   * - bit-slice registers from their slots
+     - 2 um, none moved
+     - 1,192 of 1,192 in their slots on the routed database (L69)
+   * - global routing overflow at the flow's reserves
+     - none (aim)
+     - 6 tracks on 6 edges, each one track over (L69); not met, see below
+   * - DRC windows
+     - draws until three in a row reach no new window (aim)
+     - seeds 67 to 69 the first three with none new, at 304 of 368 windows
+       reached (64 never); the deck checked 219 in nine draws with no judged
+       marker (L72)
+
+The paths that 869 ps made short were the multipliers' carry ripples (the
+solver's 32-bit product, the statistics and lane products), with their
+operands beside them. Timing repair closed them with Vt and sizing alone, so
+no floorplan, clock-tree or RTL change was needed (L69).
+
+Release 1.2 is commit b28d8d8 (tag ``v1.2``), and it is signed off at its 869
+ps target. ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of that
+commit, with an empty build folder (run L73, 51 minutes 42 seconds), gave
+``SIGNOFF PASS goshawk_mfb: 29 passed``, ``SIGNOFF PASS goshawk_mfb-clamp: 30
+passed`` and ``SIGNOFF PASS goshawk_mfb-1150: 30 passed`` with the release
+bars and no pending item, and 24 of 24 own items for each. The figures of the
+table come from L69, whose final DEF L71 and L73 rebuilt byte for byte. The
+commits after b28d8d8 change records and the README only.
+
+Open in release 1.2:
+
+* Global routing ends 6 tracks over the flow's derated capacity on 6 gcell
+  edges, each one over with free tracks left, on the M5 strap columns where
+  lane 1's read data run east. Detailed routing closes with no marker.
+  Three placement changes moved the overflow without removing it (L70).
+* The DRC deck runs on a draw of 74 of 368 windows. Of the 304 windows that
+  the draws up to seed 69 reached, 85 were cut but not checked by the deck,
+  and 64 windows were never reached (34 after 120 draws), most of them under
+  the SRAMs (L72). Later seeds kept reaching one or two new windows, so three
+  draws without a new one did not mean that the sampling was complete.
+* Release 1.1's open items stand for 1.2 too (the same RTL and bench).
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.1's function with each SRAM clocked through a gate
+of its own, enabled by the macro's chip enable (``eco/sram_gate.patch``,
+specification, SRAM clock gates (release 1.3)). Sign-off's power of release
+1.1 on the workload at 943 ps is 42.09 mW, and 19.97 mW of it is the
+internal power of the seven macros' clock pins. Each macro's view charges
+1.345 pJ on every edge whatever its chip enable does, while the workload
+enables a macro in 3 to 5% of cycles. The gates remove the edges on which
+the macro does nothing, so every port and register behaves cycle for cycle
+as in release 1.1. The register map and ring protocol are 1.1's.
+
+The block is placed and routed afresh at 943 ps on release 1.1's die and
+pins, with release 1.0's flow and settings (``make lowpower-final``, run
+L74). The tree step sizes each of the seven SRAM gates to
+``ICGx4_ASAP7_75t_SL``, places it beside its macro's clock pin and drives it
+from a tap of the register tree through one buffer. The wrapper's
+``ICGx1_ASAP7_75t_L`` took 148 ps with a 316 ps edge into the macro's 25 fF
+clock pin, which no tap could hide (clocking, Release 1.3). Releases 1.0, 1.1
+and 1.2 rebuild from the changed tree scripts with the same DEFs (L74). One
+change to the power grid against the overflow was tried in L75 and not kept.
+
+.. image:: layout_lowpower.png
+   :width: 480
+
+The picture marks the SRAM clock gates in green.
+
+.. list-table:: Release 1.3 against release 1.1, at 943 ps
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - 1.1 (run)
+     - 1.3 (L74)
+   * - power on the workload at TT
+     - 28.0 mW at most
+     - 42.094 mW (L67's layout, measured again in L74)
+     - 22.785 mW, of which 18.5 mW is the specification's fixed SRAM
+       estimate
+   * - setup slack, ``func``, at SS / TT / FF
+     - 0 ps
+     - +50.6 ps at SS (L67)
+     - +57.9 / +291.9 / +346.4 ps
+   * - hold slack, ``func``, at FF / TT / SS
+     - 0 ps
+     - +18.3 ps at FF (L67)
+     - +18.8 / +29.0 / +43.0 ps
+   * - SRAM gate enables, setup at SS and hold at FF
+     - 0 ps
+     - no gates
+     - +170.7 ps and +146.6 ps
+   * - static IR drop, VDD / VSS
+     - 2%
+     - 0.804% / 0.869% (L67's layout, measured again in L74)
+     - 0.654% / 0.649%
+   * - SLVT share of cells
+     - 35% at most
+     - 21.2% (L67)
+     - 25.1%, 10,679 of 42,487 placed cells
+   * - global routing overflow, flow's own route
+     - none (aim)
+     - not run (L67, incremental route)
+     - 3 tracks on 3 edges, each one over with free tracks
+   * - detailed routing markers
+     - 0
+     - 0 (L67)
+     - 0
+   * - DRC windows
+     - 0 judged markers
+     - 84 ECO windows (L67)
+     - default draw of 74 windows, 0 judged markers
+   * - die, pins, LEF
+     - release 1.1's
+     - as 1.0 (L67)
+     - frozen check passes, LEF equal to 1.1's byte for byte
+   * - scan chains, ``clk`` and ``ring_clk``
+     - within 10%
+     - 870 to 886, 153 (L67)
+     - 873, 872, 873, 872, 873, 872 and 872, 153
+   * - mutants caught, all and control
+     - sign-off's bar
+     - 29 of 30, 19 of 20 (L67)
+     - 29 of 30, 19 of 20, the same two survivors
+
+Data comes out of ``scan_out[0]``, ``scan_out[2]``, ``scan_out[4]`` and
+``scan_out[7]`` inverted (integration, Release 1.3). The saving follows the
+SRAMs' share of enabled cycles, which is the workload's.
+
+Sign-off of L74 passed 29 checks and failed only ``record``, which needs the
+recorded row of release 1.3. The record run and the release run (L77) are
+still to come, and the release is to be tagged ``v1.3`` on a commit to be set.
+
+Open in release 1.3, besides the items of 1.0 and 1.1 on the RTL, the bench and
+the SRAM views:
+
+* Global routing ends 3 tracks over on 3 edges, not zero. L75 left out the
+  rails' via stacks under every second M5 strap pair in lane 1's rows; the
+  overflow moved 1 um east and grew to 4 on 4, so the change was not kept.
+* On placement estimates the SRAM clock picks come up to 14.8 ps late of
+  their aim (``u_hist_a0``), four of the seven late, since the trunks run up
+  to 200 um from the tree's root near the south edge.
+* DRC was run on the default draw of 74 windows only. The windows beyond it
+  are unchecked.
+* L74 ran the locked bench with the release's cases as they then stood, and
+  its record gives no coverage figure. The release 1.3 cases and the SRAM
+  gate checker came later and belong to the record run.
+* The record check fails until the row of release 1.3 is recorded, and the
+  release run (L77) is still to come.
