@@ -18,7 +18,8 @@ the SRAM clocks on the ``clk`` tree, and the figures of the routed block.
    * - ``clk``
      - 943 ps (release 1.2: 869 ps)
      - 6,090 flops (release 1.0), 7 SRAM clock pins
-     - 5,526 flops behind 5 gates
+     - 5,526 flops behind 5 gates (release 1.3: and each SRAM clock pin
+       behind a gate of its own)
    * - ``ring_clk``
      - 5 ns
      - 153 flops

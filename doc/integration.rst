@@ -688,6 +688,16 @@ copy of the 1.3 views.
      - 95.3
      - 86.0
 
+Two assumptions carry over from release 1.1 and matter more with the gates.
+A macro must keep its read data on its outputs while its clock is stopped,
+since the lanes and the ring use read data in the cycle after the read and a
+macro may then stay idle for thousands of cycles. The project's model does
+so, and the kit's view says nothing about it, so a real memory put in the
+macros' place must be checked for it. The gates' test enable is ``scan_en``,
+which each mode holds constant, so the change from shift to capture is not
+timed, as for the five older gates: the tester must leave ``scan_en`` a
+settled cycle before the capture edge.
+
 The arcs are read as for release 1.2 above, here by ``flow/liberty_arcs.py``,
 which gives 1.1's column as the table for 1.2 does. The budgets count from
 the mean clock arrival, 192.8 ps at SS and 119.7 ps at FF in sign-off (1.1:
