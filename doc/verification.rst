@@ -177,3 +177,299 @@ branches, and 29 of 30 mutants and 19 of 20 control mutants were caught; the
 survivors are release 1.1's two, since the RTL is the same. The final netlist
 is equal to the synthesized one (sign-off's ``equiv``), and the project's own
 scan shift and four-state runs passed on the speed grade's database.
+
+Release 1.3: the SRAM clock gates
+---------------------------------
+
+Release 1.3 keeps release 1.1's function and clocks each of the seven SRAM
+macros through a gate of its own, opened by the macro's chip enable ``ce``
+and, for test, by ``scan_en``. Nothing at the ports changes, so release 1.1's
+twelve runs stay as they are and must still pass. The new tests were written
+from the specification's sections SRAM clock gates (release 1.3) and Memory
+access and arbitration, before the RTL change was read. They go where a
+stopped clock could matter: read data taken while the macro's clock is
+stopped, a macro accessed in the cycle right after a ring access, the first
+accesses after each kind of reset, and tap-set swaps that meet frame starts
+and solver writes.
+
+The new case and its generator are in eco/sram_gate_cases.patch and the
+bench change is in eco/sram_gate_bench.patch. Both apply after release 1.1's
+patches and the RTL change, in release 1.3's own copy (``make
+lowpower-sources``, build/lowpower/src). The locked bench and release 1.1's
+patches are untouched, and ``make lowpower-vectors`` checks that the patched
+generator writes the new case as committed and release 1.1's cases byte for
+byte.
+
+New tests
+~~~~~~~~~
+
+The bench takes at most twelve runs and release 1.1 already has twelve, so
+the new run gets no slot of its own. It follows ``core_reset`` in the same
+simulation: the design description's entry becomes
+``+test=core_reset +then=sram_gate``, and the bench starts ``sram_gate`` with
+a core reset once ``core_reset`` has passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of ``sram_gate``
+     - what it checks
+   * - generated case ``sram_gate``
+     - gaps of 1 to 4 idle cycles at the column boundary and at both ends of a
+       frame, beats 1 to 3 idle cycles apart, one-beat frames 1 to 10 idle
+       cycles apart, shadow tap words written in the one idle cycle before a
+       frame start, a ``RELOAD`` over one-beat frames two cycles apart, a
+       swap, statistics passes, and every macro read back. Every idle cycle
+       stops the history and tap clocks, and every command is compared with
+       the reference model.
+   * - ring read in a gap
+     - a ``READ_SRAM`` of ``u_taps`` and of each history macro whose request
+       waits behind the lane reads and takes a gap of one idle cycle (the
+       lane read of the next pair follows in the very next cycle) or of two
+       (the staging register takes the word while the macro's clock is
+       stopped, and the lane read follows in the next cycle)
+   * - ring read of the bank being written
+     - a ``READ_SRAM`` of each history macro in the bank that the frame
+       writes. It must also pass over the gap, where a write-back holds the
+       macro, and returns the frame's own word.
+   * - ring write in a gap
+     - a ``WRITE_SRAM`` of ``u_taps`` in a gap, and of each history macro in
+       the cycle that a gap leaves free of write-backs, followed at once by
+       the next write-back. A ``WRITE_SRAM`` of each history macro that the
+       lanes leave alone, which must wait until the shared write-data
+       register is free of write-back words, after the frame.
+   * - ring read behind a pass
+     - 26 ``READ_SRAM`` commands of ``u_acc_lo`` and ``u_acc_hi`` sent as a
+       statistics pass starts, moved one clock period at a time against the
+       ring clock, so that the read lands right before the pass's first
+       access or one idle cycle before it. The word must be the mode's lags
+       from before or after the pass.
+   * - first access after a reset
+     - a ``READ_SRAM`` and a ``WRITE_SRAM`` to every macro as the first
+       command after a core reset alone, a ring reset alone, both resets
+       together, and both overlapping (the ring released first, the core
+       held 250 cycles), 56 resets in all, each access checked by reading
+       the word back
+   * - swap among frame starts
+     - a ``SWAP`` sent while a one-beat frame starts in every cycle, so that
+       its arm meets a frame start in the same cycle
+   * - solver beside frame starts
+     - a solver run of fallbacks whose 128 tap writes can only take the one
+       idle cycle between frames of consecutive beats, so that its last
+       write is followed by a frame start in the next cycle. A swap armed
+       before the batch completes holds the solver until the first frame
+       streamed takes it.
+
+Every word read over the ring is compared in all its segments. In the last
+two parts every residual is +32767 and only tap 0 is set, so each POL value
+saturates and each command shows only the tap set that its frame read (7FFF
+for unity, 4000 for one half). The bench accepts either set in the frames
+where the swap may fall, and fails unless every frame keeps one set and the
+set changes exactly once.
+
+The ring reaches a macro only as early as the protocol lets it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - first ring access granted
+   * - core reset alone, or both resets with the core released last
+     - 3 cycles after ``init_busy`` falls (4 for a history write, which first
+       loads the write-data register), the earliest that the executor allows
+   * - ring reset alone
+     - about 354 ``clk`` cycles after the reset ends: the empty node takes 64
+       shifts, so the update comes in the 65th ring cycle
+   * - both resets released together
+     - 142 to 144 cycles after ``init_busy`` falls, when that update arrives
+
+The cycle counts come from the checker's monitor below.
+
+SRAM checker
+~~~~~~~~~~~~
+
+The sign-off bench also runs on flat netlists, so it cannot look at a macro's
+clock pin. ``make lowpower-sram-check`` therefore runs every bench run
+of the design description on the release 1.3 RTL with a checker
+(tb/sram_check) bound into each SRAM wrapper and a monitor bound into the
+top, once with ``scan_en`` low and once held high (``+scan_en=1``), 24 runs
+in all. The checker holds a shadow copy of its macro, clocked by the free
+``clk`` and acting on ``ce`` and ``we`` as release 1.1's macro did, and fails
+when:
+
+* the real macro's read data differs from the shadow's in any cycle;
+* the macro's clock pin has an edge in a cycle with ``ce`` and ``scan_en``
+  low, no edge in a cycle with ``ce`` or ``scan_en`` high, more than one
+  edge, an edge while ``clk`` is low, or an unknown value once ``ce`` is
+  known.
+
+The monitor fails on any macro edge from the second edge of a core reset on
+while ``scan_en`` is low, and counts the coverage of the new tests. The
+target fails unless every run passes and the runs together reach, for every
+macro, a ring access near a sweep's end and after a ring reset, a ring read
+followed at once by another access, and a ring read followed by one stopped
+cycle and then an access; for the history and tap macros, a ring write
+followed at once by another access; a solver's last write followed by a
+frame start; a ``SWAP`` arm in the same cycle as a frame start; and, in the
+``scan_en`` runs, every macro clocked in cycles where only ``scan_en`` opened
+its gate.
+
+``make lowpower-sram-check-faults`` plants faults in copies of the RTL
+under build/lowpower/sram-faults and passes only when the checker itself reports
+every one. Each of five faults goes into each of the three wrappers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first report of the checker
+     - the 12 bench runs alone
+   * - enable tied high
+     - edge with ``ce`` and ``scan_en`` low, in ``workload``
+     - all pass
+   * - macro on the free clock (gate left out)
+     - edge with ``ce`` and ``scan_en`` low, in ``workload``
+     - all pass
+   * - test enable tied low
+     - no edge with ``scan_en`` high, in ``workload`` at ``scan_en`` 1
+     - all pass
+   * - enable delayed by a cycle
+     - unknown clock pin, then no edge with ``ce`` high, in ``workload``
+     - fail
+   * - enable of writes only (``ce & we``)
+     - read data or edge mismatch, in ``workload``
+     - fail
+
+All 15 were caught. For the first three, all twelve bench runs were also run
+without the checker on each of the nine faulty copies, and every one passed:
+those faults are invisible at the ports, which is why the checker exists.
+
+Results
+~~~~~~~
+
+The figures below are from sign-off's design, bench, coverage and mutant
+checks on release 1.3's description with the tests' patches applied, run
+while the tests were written (runs tb13b-2 to tb13b-10, in a copy of the
+sources of their own). tb13b-8 has the final patches, and tb13b-2 is the
+same without the ``sram_gate`` run, from an earlier version of the patches,
+for comparison. The record run L76 repeats the default draw on the
+committed patches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - tb13b-8 (with ``sram_gate``)
+     - tb13b-2 (without)
+   * - design
+     - 14 of 14 items, 12 runs
+     - 14 of 14 items, 12 runs
+   * - bench
+     - all 12 runs pass, 7.9 s of simulation
+     - all 12 runs pass, 7.3 s
+   * - coverage
+     - 98.66% of lines, 97.76% of branches
+     - 98.66% of lines, 97.76% of branches
+   * - mutants, all modules
+     - 29 of 30 caught
+     - 29 of 30 caught
+   * - mutants, control logic
+     - 19 of 20 caught (2 more proved equivalent)
+     - 19 of 20 caught (2 more proved equivalent)
+
+The two survivors are release 1.1's: the redundant ``~solver_busy`` term of
+the statistics start, and the lane gate's scan enable inverted. The report
+names the second by the net ``u_acc_hi.u_clock_gate.scan_en``, but that is
+only Yosys's name for the top's ``scan_en``, and the mutated pin is
+``u_lane_gate``'s. One mutant of the draw lies in the new gate wiring
+(``u_hist_b1``'s gated clock inverted at its macro), and ``short_frames``
+catches it.
+
+Two other draws were run on the final patches, and both met the bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+   * - ``--seed 2``, before the last two tests (tb13b-3)
+     - 27 of 30
+     - 15 of 20
+   * - ``--seed 2`` (tb13b-9)
+     - 27 of 30
+     - 16 of 20
+   * - ``--seed 3``, before the last two tests (tb13b-7)
+     - 28 of 30
+     - 17 of 20
+   * - ``--seed 3`` (tb13b-10)
+     - 29 of 30
+     - 17 of 20
+
+The earlier draws left two survivors in the arbitration of ring accesses to
+the history macros: the write-data register's ``~valid_q[7]`` term held at
+1 (seed 2) and ``u_hist_b0``'s busy term held at 0 (seed 3). The ring write
+beside write-backs and the ring read of the bank being written were added
+for them. Each was first seen to fail on the mutant put in by hand, and
+``sram_gate`` catches both in tb13b-9 and tb13b-10. None of the survivors
+of these draws lies in the SRAM gates. Those left are the solver's own
+clock gate held open, the ring reset term of the command holding register,
+the solver's term in the accumulators' ring arbitration, three terms of the
+statistics unit's history arbitration, a solver divider arm, ``RELOAD``'s
+pair counter, a statistics product reset value, ``FALLBACK_COUNT``
+saturation and the solver's tap word register.
+
+Two faults in the RTL that no earlier run targets were also put in by hand.
+With the lanes reading the old set in the frame that takes a swap, the
+solver run beside frame starts fails (a frame changes tap set). With the
+staging register taking a ring read one cycle late, the ring read in a gap
+of one cycle fails, and of release 1.1's runs only ``ring_reset`` does.
+
+``make lowpower-sram-check`` passed all 24 runs, and ``make
+lowpower-sram-check-faults`` caught all 15 faults. ``make
+lowpower-vectors`` passed, and it was seen to fail on a changed line of the
+committed case, a changed seed of the new case, a changed seed of the
+``ring`` case with its files rewritten, and a line added to a release 1.1
+case.
+
+Misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~
+
+* The new run adds no line or branch, and no mutant of the default draw,
+  over release 1.1's runs: the figures with and without it are the same.
+  Its value is in the orderings that it reaches, which only the checker's
+  coverage shows, and in the two mutants of other draws above.
+* The gated-versus-ungated check runs on the RTL alone, in the team's
+  simulator with the project's own model of the clock gate. It has not been
+  run on the synthesized or final netlist, and gatesim was not run.
+* After a core reset the staging register is zero and the sweep has written
+  zero into the history and accumulator macros, so a first ``READ_SRAM`` or
+  ``WRITE_SRAM`` of those six macros shows only its result code at the
+  ports. Only ``u_taps`` shows the data. The checker compares the read data
+  of all seven.
+* A ring write to an accumulator macro followed at once by another access
+  was not reached: the pass takes every cycle while it runs.
+* ``scan_en`` held high is simulated on the RTL only, where it does nothing
+  but open the gates. All 24 checker runs pass with it, so opening the gates
+  changes no function. The RTL has no scan multiplexers and ``scan_out`` is
+  tied low, so an RTL run cannot show a real shift: the chains, what the
+  macros read and write while the shifted registers drive ``ce`` and
+  ``we``, that the SRAM contents are lost, or the timing of the macros'
+  pins at 10 ns. Those exist only in the layout netlist. The sign-off bench
+  never raises ``scan_en``, because on a netlist with scan flops the design
+  would shift.
+* The reference model settles every write-back at a ``RING_JOIN``, but the
+  bench returns from a join at once when the background command has already
+  ended. A frame start right after such a join read a write-back that had
+  not landed, and the case failed until 20 idle cycles were put after the
+  join. The generator does not reject that ordering.
+* The frame start in the cycle after the solver's last write does not take
+  the swap (the arm comes one cycle later), and the next frame start does.
+  The specification's rule of the first frame start accepted while a swap is
+  armed allows this, but does not say it.
+* The survivors of the seed 2 and seed 3 draws listed above lie in release
+  1.0's logic and were not answered. The ring's share of the accumulators
+  against the solver (seed 2) is near the new tests but needs a ring read in
+  the very cycle of a solver access, which no test here can place.
+* The gate's timing, its cell size and the power figures in the
+  specification are not checked by any simulation here.
