@@ -259,3 +259,149 @@ phases are named as the testbench prints them.
        a single split at one pair for both lanes, and clears timed against
        a clamped pair on either side of ``W``.
      - ``clamp``
+
+Release 1.3: the SRAM clock gates
+---------------------------------
+
+The RTL change of release 1.3 (``eco/sram_gate.patch``) was reviewed on its
+own against the specification, before its tests were written and while the
+first layout was being built. The review ran both RTLs side by side on the
+bench, each macro's pins compared in every cycle, and read the gate cells'
+Liberty tables. Its findings went into the specification's section SRAM
+clock gates (release 1.3), the layout's tree step, the gate-level models and
+the integration notes. Runs are named as in runs/, and bench runs as the
+testbench prints them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - finding
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - The wrapper's ``ICGx1_ASAP7_75t_L`` takes about 146 ps at SS with a
+       300 ps edge to drive a macro's 25 fF clock pin, over the macro view's
+       transition limit and far over the 40 ps advance.
+     - defect
+     - The tree step sizes each SRAM gate to ``ICGx4_ASAP7_75t_SL`` (about
+       45 ps, 57 ps edge at the pin), and the specification states it. The
+       RTL keeps the project's wrapper.
+     - L74: sign-off's electrical and clocks checks; the clocking chapter
+   * - R2
+     - The gate's clock pin runs ahead of the macro's by the gate's delay,
+       so its enable has about 40 ps less setup than 1.1's ``ce_in``.
+     - risk
+     - The specification's timing paragraph says at which edge the enable
+       is set up. Worst setup at a gate's enable is +170.7 ps at SS
+       (``u_hist_a1`` from ``u_input.started_q``).
+     - L74 sign-off slack
+   * - R3
+     - The enable's hold at FF.
+     - risk
+     - Worst hold at a gate's enable is +146.6 ps at FF (``u_hist_b1`` from
+       ``u_init.sweep_q``), since the gate's clock comes early.
+     - L74 sign-off slack
+   * - R4
+     - The tree step only prints a missed aim, and would hang a netlist
+       that lost its gates as an ungated one.
+     - risk
+     - The release's settings expect seven gates and the step stops
+       otherwise (seen on 1.0's netlist). A missed aim is still only
+       printed: four picks end up to 14.8 ps late on placement estimates,
+       and the routed advances are 37 to 60 ps at SS and 18 to 36 ps at
+       FF. Left open.
+     - L74; clocking chapter
+   * - R5
+     - The specification said that no macro is clocked in a core reset. A
+       grant of the cycle before clocks its macro at the reset's first edge.
+     - defect (text)
+     - The specification now says so; the sweep rewrites that word, as in
+       1.1.
+     - SRAM checker (no edge after a reset's first), ``core_reset``,
+       ``both_resets``
+   * - R6
+     - A ring access cannot reach a macro in the first cycle after a reset.
+     - clarification
+     - The specification gives the earliest cycle (the fourth after
+       ``init_busy`` falls), and the tests reach it for every macro after
+       each kind of reset.
+     - ``sram_gate`` (first access after a reset), SRAM checker
+   * - R7
+     - Read data held while the clock is stopped, with another access in
+       the next cycle, is not aimed at by any run. On silicon it rests on
+       the macro keeping its outputs.
+     - risk
+     - Ring reads in gaps of one and two cycles and reads around a
+       statistics pass. Retention by a real macro is an assumption that the
+       integration notes state.
+     - ``sram_gate`` (ring read in a gap, behind a pass), SRAM checker
+   * - R8
+     - No run aims a frame start, a swap and a solver write at the same or
+       adjacent cycles.
+     - risk
+     - Tests of a ``SWAP`` among frame starts and of a solver whose last
+       write is followed at once by a frame start.
+     - ``sram_gate`` (swap among frame starts, solver beside frame starts)
+   * - R9
+     - Nothing tests the gating itself: the bench passes with a gate held
+       open.
+     - risk
+     - An SRAM checker bound beside each macro compares it with an ungated
+       copy and checks every edge at its clock pin; it catches 15 planted
+       faults, three of them invisible to the bench.
+     - ``make lowpower-sram-check``, ``make lowpower-sram-check-faults``
+   * - R10
+     - Nothing compares 1.3 with 1.1.
+     - risk
+     - Equivalence of the two RTLs with the simulated SRAM models (see
+       the verification chapter for what it proves), the SRAM checker, and
+       equivalence of 1.3's placed netlist with its RTL in CI.
+     - ``make lowpower-rtl-equivalence``, ``make lowpower-equivalence``,
+       L74 sign-off equiv and rtl
+   * - R11
+     - The gate-level runs have no model for the sized gate.
+     - defect
+     - sim/ICGx4_ASAP7_75t_SL.v; the scan shift and reset runs pass on the
+       final netlist.
+     - L74 own sign-off (24 of 24)
+   * - R12
+     - A scan shift clocks every macro and loses its contents, as in 1.1,
+       and nothing says so.
+     - clarification
+     - The specification and the integration notes say it, and that a core
+       reset and its sweep must follow scan test. At RTL every run passes
+       with ``scan_en`` held high. A gate-level shift with the macros'
+       contents watched was not run.
+     - SRAM checker at ``scan_en`` 1
+   * - R13
+     - A stuck-at fault that stops an SRAM clock shows only through the
+       SRAM, which scan test treats as a black box.
+     - risk
+     - The integration notes ask for a memory test over the ring or a
+       built-in self-test at chip level. No ATPG or memory test exists.
+       Left open.
+     - none
+   * - R14
+     - The power saving rests on the fake views' clock energy and the
+       bench's idle time.
+     - clarification
+     - The specification gives the reason with 1.1's figures, and the
+       integration notes say that the saving follows the share of enabled
+       cycles. No run at a higher frame rate was made.
+     - L74 power
+   * - R15
+     - Wording: an edge exactly with ``ce`` holds only with ``scan_en`` low,
+       and the gate counts of the clock gates section and the clocking
+       chapter.
+     - clarification
+     - Fixed in both.
+     - none needed
+   * - R16
+     - The gates' test enable is not timed between shift and capture.
+     - clarification
+     - As for the older gates; the integration notes ask for a settled
+       cycle.
+     - none

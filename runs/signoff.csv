@@ -44,3 +44,18 @@ goshawk_mfb-clamp,setup_slack_ns,0.050576
 goshawk_mfb-clamp,synth_cells,35509
 goshawk_mfb-clamp,timed_endpoints,28586
 goshawk_mfb-clamp,wire_length_um,583686
+goshawk_mfb-lowpower,bench_frame_cycles,128
+goshawk_mfb-lowpower,bench_latency_cycles,8
+goshawk_mfb-lowpower,cell_area_um2,6085.58
+goshawk_mfb-lowpower,core_area_um2,33520.9
+goshawk_mfb-lowpower,die_area_um2,35039.2
+goshawk_mfb-lowpower,excepted_endpoints,348
+goshawk_mfb-lowpower,exceptions,12
+goshawk_mfb-lowpower,hold_slack_ns,0.018824
+goshawk_mfb-lowpower,max_delays_ns,0.943
+goshawk_mfb-lowpower,period_ns,0.943
+goshawk_mfb-lowpower,power_mw,22.7852
+goshawk_mfb-lowpower,setup_slack_ns,0.057904
+goshawk_mfb-lowpower,synth_cells,35223
+goshawk_mfb-lowpower,timed_endpoints,28600
+goshawk_mfb-lowpower,wire_length_um,575800
