@@ -356,11 +356,14 @@ testbench prints them.
    * - R10
      - Nothing compares 1.3 with 1.1.
      - risk
-     - Equivalence of the two RTLs with the simulated SRAM models (see
-       the verification chapter for what it proves), the SRAM checker, and
-       equivalence of 1.3's placed netlist with its RTL in CI.
-     - ``make lowpower-rtl-equivalence``, ``make lowpower-equivalence``,
-       L74 sign-off equiv and rtl
+     - The SRAM checker compares every gated macro with an ungated copy in
+       every cycle of every bench run, which is a simulation, not a proof.
+       A formal proof of 1.3's RTL against 1.1's with the simulated SRAM
+       models was attempted and is not part of the release. 1.3's placed
+       netlist is proved equal to its own RTL in CI, and its final netlist
+       by sign-off.
+     - SRAM checker, ``make lowpower-equivalence``, L76 sign-off equiv and
+       rtl
    * - R11
      - The gate-level runs have no model for the sized gate.
      - defect

@@ -369,7 +369,7 @@ The picture marks the SRAM clock gates in green.
    * - DRC windows
      - 0 judged markers
      - 84 ECO windows (L67)
-     - default draw of 74 windows, 0 judged markers
+     - 215 of 368 windows in 9 draws, 0 judged markers (L76)
    * - die, pins, LEF
      - release 1.1's
      - as 1.0 (L67)
@@ -382,14 +382,22 @@ The picture marks the SRAM clock gates in green.
      - sign-off's bar
      - 29 of 30, 19 of 20 (L67)
      - 29 of 30, 19 of 20, the same two survivors
+   * - bench, coverage
+     - sign-off's bars
+     - 12 runs, 98.7% / 97.8% (L67)
+     - 12 runs with ``sram_gate`` after ``core_reset``, 98.7% / 97.8% (L76)
 
 Data comes out of ``scan_out[0]``, ``scan_out[2]``, ``scan_out[4]`` and
 ``scan_out[7]`` inverted (integration, Release 1.3). The saving follows the
 SRAMs' share of enabled cycles, which is the workload's.
 
-Sign-off of L74 passed 29 checks and failed only ``record``, which needs the
-recorded row of release 1.3. The record run and the release run (L77) are
-still to come, and the release is to be tagged ``v1.3`` on a commit to be set.
+Sign-off of L74 passed 29 checks and failed only ``record``. With the
+release's tests in, L76 (``make lowpower-signoff SIGNOFF_ARGS=--record``)
+gave ``SIGNOFF PASS goshawk_mfb-lowpower: 29 passed`` and wrote the
+release's row into runs/signoff.csv. The tests add the ``sram_gate`` run and
+an SRAM checker that compares every gated macro with an ungated copy
+(verification, Release 1.3), and the design review of the change is in the
+design review document (R1 to R16).
 
 Open in release 1.3, besides the items of 1.0 and 1.1 on the RTL, the bench and
 the SRAM views:
@@ -399,11 +407,12 @@ the SRAM views:
   overflow moved 1 um east and grew to 4 on 4, so the change was not kept.
 * On placement estimates the SRAM clock picks come up to 14.8 ps late of
   their aim (``u_hist_a0``), four of the seven late, since the trunks run up
-  to 200 um from the tree's root near the south edge.
-* DRC was run on the default draw of 74 windows only. The windows beyond it
-  are unchecked.
-* L74 ran the locked bench with the release's cases as they then stood, and
-  its record gives no coverage figure. The release 1.3 cases and the SRAM
-  gate checker came later and belong to the record run.
-* The record check fails until the row of release 1.3 is recorded, and the
-  release run (L77) is still to come.
+  to 200 um from the tree's root near the south edge. The tree step prints a
+  missed aim and does not stop (R4).
+* DRC checked 215 of 368 windows in 9 draws (L76); 153 are unchecked.
+* The SRAM checker runs on the RTL alone. A scan shift clocks every macro and
+  may write any word, as in 1.1; no gate-level shift with the macros'
+  contents watched was run, and no ATPG or memory test exists to find a
+  stopped SRAM clock (R12, R13).
+* The saving rests on the kit's fake SRAM views and the workload's idle
+  cycles; no run at a higher frame rate was made (R14).

@@ -32,7 +32,7 @@ DRC draws
 ---------
 
 Beside the record, the deck ran to its end on release 1.3's GDS on the
-default draw (L74) and on seeds 51, 41, 26, 40, 2 and 39, each with its own
+default draw (L74) and on seeds 51, 41, 26, 40, 2, 39, 13 and 49, each with its own
 ``--out`` (``signoff run signoff/goshawk_mfb-lowpower.toml --only drc --seed
 N``). ``grade/drc_draws.py`` counts the windows that they reached:
 
@@ -45,8 +45,10 @@ N``). ``grade/drc_draws.py`` counts the windows that they reached:
    drc_draws: build/signoff/lp-drc-40/drc reached 74 windows, 11 new, 177 so far
    drc_draws: build/signoff/lp-drc-2/drc reached 74 windows, 13 new, 190 so far
    drc_draws: build/signoff/lp-drc-39/drc reached 74 windows, 9 new, 199 so far
+   drc_draws: build/signoff/lp-drc-13/drc reached 74 windows, 9 new, 208 so far
+   drc_draws: build/signoff/lp-drc-49/drc reached 74 windows, 7 new, 215 so far
 
 Every draw had 0 judged markers (38,217 to 41,135 markers in the 13 rules
-that stock blocks break, not judged). 169 of the 368 windows are unchecked
+that stock blocks break, not judged). 153 of the 368 windows are unchecked
 on release 1.3, most of them over the SRAMs and in the top margin, as for
 the earlier releases.
