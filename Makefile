@@ -19,6 +19,7 @@ include scripts/scripts.mk
 include eco/eco.mk
 include grade/grade.mk
 include lowpower/lowpower.mk
+include tools/lowpower_equivalence.mk
 
 # Reference model and vectors
 model-test:

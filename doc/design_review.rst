@@ -356,14 +356,15 @@ testbench prints them.
    * - R10
      - Nothing compares 1.3 with 1.1.
      - risk
-     - The SRAM checker compares every gated macro with an ungated copy in
-       every cycle of every bench run, which is a simulation, not a proof.
-       A formal proof of 1.3's RTL against 1.1's with the simulated SRAM
-       models was attempted and is not part of the release. 1.3's placed
-       netlist is proved equal to its own RTL in CI, and its final netlist
-       by sign-off.
-     - SRAM checker, ``make lowpower-equivalence``, L76 sign-off equiv and
-       rtl
+     - 1.3's RTL is proved equal to 1.1's with the simulated SRAM models,
+       wrapper by wrapper and at the top with the wrappers as boxes; the
+       flat proof of the whole gave no answer in an hour, so the two are
+       joined by argument (verification chapter, Equivalence with release
+       1.1). The SRAM checker compares every gated macro with an ungated
+       copy in every bench run. 1.3's placed netlist is proved equal to its
+       own RTL in CI, and its final netlist by sign-off.
+     - ``make lowpower-rtl-equivalence`` (and its faults), SRAM checker,
+       ``make lowpower-equivalence``, L76 sign-off equiv and rtl
    * - R11
      - The gate-level runs have no model for the sized gate.
      - defect

@@ -410,6 +410,9 @@ the SRAM views:
   to 200 um from the tree's root near the south edge. The tree step prints a
   missed aim and does not stop (R4).
 * DRC checked 215 of 368 windows in 9 draws (L76); 153 are unchecked.
+* 1.3's RTL is proved equal to 1.1's wrapper by wrapper and at the top with
+  the wrappers as boxes; the flat proof of the whole gave no answer in an
+  hour (verification, Equivalence with release 1.1).
 * The SRAM checker runs on the RTL alone. A scan shift clocks every macro and
   may write any word, as in 1.1; no gate-level shift with the macros'
   contents watched was run, and no ATPG or memory test exists to find a

@@ -473,3 +473,166 @@ Misses and weaknesses
   the very cycle of a solver access, which no test here can place.
 * The gate's timing, its cell size and the power figures in the
   specification are not checked by any simulation here.
+
+Equivalence with release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes one thing in the RTL: each SRAM wrapper clocks its macro
+through ``goshawk_clock_gate`` (``ICGx1_ASAP7_75t_L``), with ``ce`` as the
+enable and ``scan_en`` as the test enable, and the top passes ``scan_en`` to
+the seven wrappers. We proved this against release 1.1's patched RTL with the
+SRAM models that the simulations use (``fakeram7_64x256``,
+``fakeram7_256x256``, ``fakeram_256x128``, registered read, acting only on an
+edge with ``ce_in`` high). ``make lowpower-rtl-equivalence`` runs the proofs
+and ``make lowpower-rtl-equivalence-faults`` shows them failing on bad inputs.
+Work folders are under build/lowpower-eq.
+
+What was proved
+^^^^^^^^^^^^^^^
+
+The design was split into the three wrappers and the top. A wrapper proof
+compares release 1.3's wrapper (gate and model, synthesized with the memory
+limit raised to 65,536 bits so that the model's array becomes flip-flops)
+against release 1.1's wrapper with the same model. Both sit in a shell with
+1.3's ports, so ``scan_en`` is a free input and the proof holds for either
+value. A gate proof compares the same netlist, whose gate is the kit's cell,
+against release 1.3's wrapper with the project's own gate model
+(sim/ICGx1_ASAP7_75t_L.v). The top proof compares 1.3's top with 1.1's, the
+wrappers being boxes on both sides.
+
+.. list-table:: ``make lowpower-rtl-equivalence`` on release 1.3's sources of commit ab2c25c (4 threads; with the faults 10 min 16 s beside the release run L77)
+   :header-rows: 1
+
+   * - proof
+     - candidate cells
+     - flip-flops (golden, candidate)
+     - points
+     - wall time
+     - verdict
+   * - unit_64x256
+     - 45,122
+     - 16,640 / 16,641
+     - 256 outputs
+     - 19 s
+     - EQUIVALENT (exit 0)
+   * - unit_256x256
+     - 180,280
+     - 65,792 / 65,793
+     - 256 outputs
+     - 81 s
+     - EQUIVALENT (exit 0)
+   * - unit_256x128
+     - 89,485
+     - 32,896 / 32,897
+     - 128 outputs
+     - 37 s
+     - EQUIVALENT (exit 0)
+   * - gate_64x256
+     - 45,122
+     - 16,641 / 16,641
+     - 256 outputs
+     - 25 s
+     - EQUIVALENT (exit 0)
+   * - gate_256x256
+     - 180,280
+     - 65,793 / 65,793
+     - 256 outputs
+     - 121 s
+     - EQUIVALENT (exit 0)
+   * - gate_256x128
+     - 89,485
+     - 32,897 / 32,897
+     - 128 outputs
+     - 58 s
+     - EQUIVALENT (exit 0)
+   * - top
+     - 34,713
+     - 6,343 / 6,265
+     - 42 outputs, 1,733 box pins
+     - 11 s
+     - EQUIVALENT (exit 0)
+
+The 1,733 box pins are every input pin of the seven wrappers (``clk``,
+``ce``, ``we``, ``addr``, ``wdata``). The top proof therefore shows that each
+wrapper gets the same clock, enables, address and write data in both
+releases, and that its read data feeds the same logic. The wrapper proofs
+show what the wrapper does with them.
+
+Settings
+^^^^^^^^
+
+Every proof runs in ``mode: replace`` with ``golden_x: free``,
+``coarse_cells: true`` and the synthesis stages as hints, as the project's
+other equivalence checks do. Three keys marked * in the checker's help weaken
+the passes:
+
+* ``mode: replace`` frees the registers, so each proof is one way: every
+  power-up of the candidate acts as some power-up of the golden. The memory
+  contents have no reset, so this is the claim that fits, but it is not a
+  cycle-for-cycle match from one chosen start. ``mode: strict`` was tried and
+  ended with exit 2, because the clock gate has no partner in 1.1.
+* ``coarse_cells: true`` (the units) reads the reference's word cells and does
+  not judge the form of its controls.
+* ``control_rule: off`` (the top only) was needed for the two clocks
+  (``crossings: best_effort`` still ended with exit 2), so glitches on clocks
+  and resets are not looked for at the top.
+
+``clock_gates`` stayed ``as_cells``, so the gate was proved as the kit's cell
+and never stood in for an enable. ``scan_en`` was left free everywhere.
+
+For the top, 1.3's wrapper boxes have a ``scan_en`` pin that 1.1's lack, and
+the checker pairs only boxes with equal pins. The seven ``scan_en``
+connections are therefore cut from the 1.3 netlist (and from its hint stages)
+before the check. The step first checks that exactly seven wrapper pins are
+tied to the ``scan_en`` port. The cut is sound only because the wrapper
+proofs hold for every value of ``scan_en``.
+
+Faults
+^^^^^^
+
+``make lowpower-rtl-equivalence-faults`` (3 min 15 s) copies a source under
+build/lowpower-eq/faults, changes it and expects exit 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - proof
+     - result
+   * - gate enable taken from ``we`` in the 64x256 wrapper
+     - unit
+     - NOT-EQUIVALENT (exit 1), all 256 ``rdata`` bits differ
+   * - ``ce`` and ``we`` of ``u_hist_a0`` crossed in the top
+     - top
+     - NOT-EQUIVALENT (exit 1), points ``u_hist_a0.ce`` and ``u_hist_a0.we``
+   * - gate model opening on ``ENA & SE`` instead of ``ENA | SE``
+     - gate
+     - NOT-EQUIVALENT (exit 1)
+
+What was not proved
+^^^^^^^^^^^^^^^^^^^
+
+* A flat proof of the whole top with all seven models (804,000 cells and
+  237,000 flip-flops, or 678,000 cells with the registers kept by name) gave
+  no answer within one hour twice (exit 2, 1,224 and then 23 points open in
+  the solver and statistics datapaths). The composition of the top proof and
+  the wrapper proofs, with the cut ``scan_en`` pins, is an argument, not a
+  proof by the checker.
+* The connection of each wrapper's ``scan_en`` to the top's port was checked
+  by counting netlist pins, not proved. It matters only in scan shift, which
+  the function does not depend on.
+* Whether the gates save any power. A gate tied open (``enable`` at ``1'b1``)
+  passes the 64x256 unit proof (exit 0, scratch run), because a macro that
+  acts only with ``ce`` high ignores the extra edges. Equivalence cannot see
+  this, so power has to come from the power analysis.
+* Glitches on the gated clocks and at the top, enable set-up and hold at the
+  gate, and clock crossings (``control_rule: off`` at the top, and timing is
+  not part of any proof).
+* Release 1.3's top enters only through its synthesized netlist. No proof of
+  that netlist against 1.3's top RTL was run. Synthesis's own self-check
+  reported each step proved for the top. For the wrappers, the gate proofs
+  tie the same netlist to 1.3's RTL.
+* The SRAM models themselves against the macros' Liberty views or silicon,
+  and the model of a read-write collision, are outside this check.
+* Scan chains are stitched in the layout, not in the RTL, so scan shift and
+  capture through the chains are not covered.
