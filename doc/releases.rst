@@ -399,6 +399,13 @@ an SRAM checker that compares every gated macro with an ungated copy
 (verification, Release 1.3), and the design review of the change is in the
 design review document (R1 to R16).
 
+The release commit is ab2c25c, tag ``v1.3``. A fresh clone of it beside the
+locked limits, with an empty build folder, ran ``make signoff
+SIGNOFF_ARGS=--release`` in 68 minutes 17 seconds (L77): ``SIGNOFF PASS``
+for goshawk_mfb (29 passed), goshawk_mfb-clamp, goshawk_mfb-1150 and
+goshawk_mfb-lowpower (30 passed each), and the project's own sign-off 24 of
+24 for each. Its four final DEFs equal the working tree's byte for byte.
+
 Open in release 1.3, besides the items of 1.0 and 1.1 on the RTL, the bench and
 the SRAM views:
 
