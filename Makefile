@@ -20,6 +20,8 @@ include eco/eco.mk
 include grade/grade.mk
 include lowpower/lowpower.mk
 include tools/lowpower_equivalence.mk
+include spares/spares.mk
+include metaltrial/metaltrial.mk
 
 # Reference model and vectors
 model-test:
@@ -35,7 +37,7 @@ vectors-check:
 signoff-ci:
 	signoff run signoff/goshawk_mfb.toml --only lock,design,bench,coverage,mutants
 
-test: model-test vectors-check signoff-ci ci-flow equivalence early floorplan-check eco-ci grade-ci lowpower-ci
+test: model-test vectors-check signoff-ci ci-flow equivalence early floorplan-check eco-ci grade-ci lowpower-ci spares-ci metaltrial-ci
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/eco $(BUILD)/g1150 $(BUILD)/lowpower
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/eco $(BUILD)/g1150 $(BUILD)/lowpower $(BUILD)/spares $(BUILD)/metaltrial

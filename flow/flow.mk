@@ -29,8 +29,9 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS := flow/config.mk $(FLOW_CONFIG) flow/outline.mk flow/plan.tcl flow/pins.tcl flow/scan_swap.tcl \
     flow/macros.tcl flow/pdn.tcl flow/slices.tcl $(sort $(FLOW_SDC) constraints/flow.sdc constraints/interface.sdc)
-PLACE_SCRIPTS := flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl
+# A release's own hooks (FLOW_PLACE_SCRIPTS, FLOW_CTS_SCRIPTS) redo their stages too
+PLACE_SCRIPTS := flow/scan_stitch.tcl $(FLOW_PLACE_SCRIPTS)
+CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl $(FLOW_CTS_SCRIPTS)
 ROUTE_SCRIPTS := flow/pre_global_route.tcl
 
 .PHONY: synth outline floorplan place cts ci-flow equivalence early floorplan-check check-slices ci-checks floorplan-picture \
@@ -201,8 +202,10 @@ early: $(PLACED_DEF)
 # sign-off checks, which are make targets, first for release 1.0 and then
 # for the ECO of release 1.1 (eco/eco.mk), then for the speed grade of
 # release 1.2 (grade/grade.mk), then for the SRAM clock gates of release 1.3
-# (lowpower/lowpower.mk). All run to the end, one after the other; any
-# failing fails the target.
+# (lowpower/lowpower.mk), then for the spare cells of release 1.4
+# (spares/spares.mk). All run to the end, one after the other; any failing
+# fails the target. The metal-only trial on release 1.4 is not a release and
+# has a target of its own (make metaltrial-signoff).
 SIGNOFF_SCRIPTS ?= own-signoff
 SIGNOFF_JOBS ?= $(FLOW_THREADS)
 SIGNOFF_ARGS ?=
@@ -213,6 +216,7 @@ signoff: $(FINAL_GDS) $(NETLIST)
 	$(MAKE) --no-print-directory eco-signoff eco-own-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff grade-own-signoff || status=1; \
 	$(MAKE) --no-print-directory lowpower-signoff lowpower-own-signoff || status=1; \
+	$(MAKE) --no-print-directory spares-signoff spares-own-signoff || status=1; \
 	exit $$status
 
 # Timing alone between layouts

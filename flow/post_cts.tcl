@@ -252,6 +252,11 @@ if {$hung != 7} {
 # Scan chains by clock leaf, with a delay cell where a link still misses hold
 source [file join [file dirname [info script]] scan_order.tcl]
 
+# Spare flops (release 1.4) are held once the chains are ordered
+if {[info exists ::env(SPARE_CELLS)]} {
+    source [file join [file dirname [info script]] spares_hold.tcl]
+}
+
 global_connect
 detailed_placement
 
