@@ -128,3 +128,96 @@ The ECO's sign-off configuration is a variant of 1.0's that includes the
 same locked limits, with a frozen table that keeps 1.0's ports, pins, pin
 order, outline and placement, and goals of at most 500 cells added and none
 moved.
+
+Metal-only ECOs on release 1.4
+==============================
+
+Once the base layers of a release are at the mask shop, a fix can change
+only the metal and via layers. Release 1.4 carries 40 islands of spare
+cells for that (floorplan, Release 1.4), and ``flow/eco_metal.tcl`` wires
+them into the logic of the routed database. No cell is added, removed,
+moved or resized, fill included, and only the nets whose pins change are
+routed again. The procedure was tried once, on a change that is not a
+release (below).
+
+Procedure
+---------
+
+1. **Write the fix in the RTL.** The change goes into patches in eco/ that
+   make applies to a copy of the release's sources, with the model, the case
+   generator and the testbench, as for release 1.1. The patched bench must
+   pass, and it must fail on the release's RTL in the runs that the change
+   is meant to reach (compare ``make metaltrial-bench`` and ``make
+   metaltrial-bench-faults``). The patched RTL is synthesized with the
+   release's script: that netlist is what sign-off's equivalence holds the
+   layout to.
+
+2. **Turn it into next-state functions of nets that exist.** For each
+   register whose next state changes, write the new D as a function of nets
+   of the routed database: the register's own D net as it stands, other
+   registers' outputs, and named nets. A register goes by its RTL name
+   (``u_cmd.loading_q[8]``). The flops give QN only, so a register's state
+   is the complement of its output net. A reset value, for example, has
+   priority over every other assignment, so the new D is
+   ``rst ? value : D``, one or two gates.
+
+3. **Write the change list.** Each line of the tab-separated list (the
+   trial's is ``eco/metaltrial_changes.tsv``) names one spare: a name for
+   the change, the kind of spare (``inv``, ``nand2``, ``ao21`` and so on, as
+   in ``spare_cells.tsv``), the register it goes beside, its input pins with
+   their sources, and the register D pin that its output takes over, or
+   ``-``. The sources are:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - source
+        - net
+      * - ``d:REG``
+        - the net on the register's D pin before the change
+      * - ``value:REG``, ``inverse:REG``
+        - the register's state or its complement, from the copy nearest the
+          spare behind buffers and inverters
+      * - ``spare:NAME``
+        - the output of a spare earlier in the list
+      * - ``net:NAME``
+        - a net by name
+
+4. **Choose the spares.** The stage takes, for each line, the free spare of
+   that kind nearest the register. A spare is free while every input is on
+   its island's tie and its output is open, so a spare used by an earlier
+   fix is never taken again. A fix that fits one island therefore lands in
+   the island beside its registers. Check ``spares_used.tsv`` for the
+   islands that were taken.
+
+5. **Run the stage.** It reads the routed database and the list, finds every
+   source before any edit, takes each spare's inputs off the tie and onto
+   their sources, gives each output a net, and moves the register D pins to
+   their new nets. It then destroys the wiring of every net whose pins
+   changed (the spares' ties too), routes them with the incremental global
+   route and detailed routing, and stops if any cell, master, place or
+   orientation differs from the start. The final report and GDS merge of
+   the stock flow run on the result as a variant of its own, without a new
+   fill step.
+
+6. **Close timing.** Sign-off's slack covers the rewired paths. A changed
+   path that misses can be mended only with spares: a spare buffer on a
+   long new wire, a spare from a nearer island, or a gate less in the
+   function. A path that only gained gates gains hold slack, but a path
+   from a new source (the reset, in the trial) is new and must be read at
+   FF like any other.
+
+7. **Close equivalence and the frozen layers.** Sign-off's equivalence check
+   holds the routed netlist to the patched RTL's synthesis, and its frozen
+   check holds the base layers (the same cells in the same places, fill
+   too), with goals of no cell added, removed, resized or moved.
+
+A fix too large for one island takes the next free spares of the kind,
+which lie in the next islands of the region and then in other regions,
+since the stage always takes the nearest free one. Every step costs wire,
+so the timing of such a fix must be read path by path. An island has four
+flops and one clock gate, and a region between 4 (ring node) and 48
+(solver) flops. A fix that needs more than that, or a function that spares
+can't build, such as a new SRAM port or a wide datapath, is a base-layer
+respin: it goes in as a functional ECO like release 1.1's, with new cells
+on all layers, or as a new release.

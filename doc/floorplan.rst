@@ -676,3 +676,195 @@ read traffic fills those gcells on its own, and the grid was kept as it is.
 
 The static drop is 0.654% on VDD and 0.649% on VSS at 22.8 mW (L74), worst
 at the clock tap buffers beside the tree's root.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with spare cells in its base layers, so that a
+late fix can be made in metal alone. It is placed and routed afresh on
+release 1.1's die, pins and power grid with release 1.3's settings:
+``flow/config_spares.mk`` includes ``flow/config_lowpower.mk`` and only adds
+the spare step after the first global placement (``flow/place_spares.tcl``,
+which runs ``flow/spares.tcl`` and then the scan stitching). The netlist is
+release 1.3's, 35,223 cells from synthesis.
+
+Spare islands
+~~~~~~~~~~~~~
+
+The spares come in islands of one fixed mix. An island is enough to build a
+few bits of new logic, a small state machine or a 3-bit counter (three
+flops, two XORs, a NOR and an inverter) next to the registers that a fix
+touches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per island
+     - why
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 4
+     - a new register or a retimed bit; the block's only flop, so that it
+       can stay on a chain
+   * - clock gate
+     - ``ICGx1_ASAP7_75t_L``
+     - 1
+     - an enable for new registers, or one held off for a block of them
+   * - inverter
+     - ``INVx2_ASAP7_75t_L``
+     - 3
+     - polarity, most fixes need one (every flop gives only QN)
+   * - buffer
+     - ``BUFx4_ASAP7_75t_L``
+     - 2
+     - a long new wire, or a hold fix on a rewired path
+   * - NAND, NOR
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 3 each
+     - any function, two levels deep
+   * - AND-OR, OR-AND
+     - ``AO21x1``, ``AO22x1``, ``OA21x2`` (LVT)
+     - 1 each
+     - a mux, a set or clear term, or a reset value in one cell
+   * - XOR
+     - ``XOR2x1_ASAP7_75t_L``
+     - 2
+     - counters, parity and compares
+   * - ties
+     - ``TIELOx1``, ``TIEHIx1`` (LVT)
+     - 2, 1
+     - one low tie for the gates' inputs, one for the flops' D; the high
+       tie is spare, for a fix that needs a constant 1
+
+The island holds 24 cells in five rows of at most 2.862 um, 1.35 um tall, so
+that it fits between two of the band's strap columns (5.4 um apart) with a
+margin of 0.7 um on either side. The cells are LVT, as the flops and clock
+buffers are, for low leakage. A spare flop is the block's scan flop so that
+a new register can stay testable, and the one clock gate is enough for one
+group of new registers.
+
+Where they go
+~~~~~~~~~~~~~
+
+After the first global placement, every placed cell but taps and ties counts
+for the region of the registers nearest it (10 um bins): the lanes
+(``u_lane*``), the history path (``u_history``, ``u_input``, the history
+macros' wrappers), the statistics unit, the solver, the ring node
+(``u_ring*``), and control (the rest, mostly ``u_cmd``). The islands number
+2.5% of the placed cells over 24, rounded, and are shared out in proportion
+to the regions' cells, at least one each. Within a region they go to the
+centres of a k-means clustering of its registers, each at the nearest spot
+where five rows span the island, and no fixed cell, no slice column (with
+1.08 um around it), no channel or strap column (with 0.7 um) and no other
+island (with 3 um) is in the way. The read-data areas at the channel mouths,
+held to 30 to 50% density, take islands like the rest of the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cells after global placement
+     - registers
+     - islands
+   * - lanes
+     - 8,832
+     - 1,224
+     - 9
+   * - history path
+     - 5,878
+     - 1,368
+     - 6
+   * - statistics
+     - 7,874
+     - 1,406
+     - 8
+   * - solver
+     - 11,359
+     - 1,541
+     - 12
+   * - control
+     - 3,263
+     - 568
+     - 4
+   * - ring node
+     - 1,099
+     - 153
+     - 1
+   * - all
+     - 38,305
+     - 6,260
+     - 40 islands, 960 spare cells (2.5%)
+
+Every spare is placed FIRM, which the detailed placer and every later step
+leave alone, and every gate, tie and clock gate is dont_touch from the
+start, with its tie nets. odb itself refuses to move a FIRM cell or to
+rewire a dont_touch one. The flops stay free until the clock tree is built
+and the chains are ordered again, because the tree builder and the chain
+order must still reach their clock and scan pins (a dont_touch flop stops
+the tree builder). ``flow/spares_hold.tcl`` then checks that each is where it
+was made, as the cell it was made as, and holds it. ``spare_cells.tsv`` in
+the results lists every spare with its island, region, kind and place, and
+``make spares-check`` checks the final database against it: every spare in
+place and held, every gate input on its island's low tie, no gate output
+connected, and every flop with D tied, SE on ``scan_en``, SI on a chain and
+its clock from its region's clock pin. Its seven planted faults (moved,
+resized, removed, output used, input untied, enable untied, off the chain)
+each fail it (``make spares-check-faults``).
+
+Spare flops and their clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops hang on their region's free-running clock (``clk``, and
+``ring_clk`` for the ring node's island), where the tree builder balances
+them with the registers around them. They take D from the low tie, so they
+load 0 at every edge and hold nothing, and they sit on the scan chains like
+any other flop: the core chains are 894 or 895 flops long, and the ring
+chain 157 (L78). To use one, an ECO connects its D pin and its QN to the new
+logic. Its clock, its scan state and its place on the chain stay as they
+are, and its clock arrives as its neighbours' does. A new register that
+needs an enable uses the island's clock gate: its clock pin goes to the
+nearest leaf net of the tree, its enable to the new logic, its test enable
+to ``scan_en``, and the flops' clock pins move from the tree to its output,
+which puts the gate's delay into their clock and must be timed with the
+fix. The spare
+flops' clock pins take 0.21 mW on the workload. With the flops behind gates
+held off, the whole block took 0.11 mW less (L78).
+
+The first placement put the flops behind the island's clock gate with its
+enable tied low, so that they shifted with ``scan_en`` and held otherwise.
+Sign-off then found the 39 scan links out of them timed in no mode and could
+not decide the next state of 39 of them in its equivalence check, since the
+timer sees no edge through a gate whose enable is tied off (L78), so they
+were moved to the free clock.
+
+Layout results of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. figure:: layout_spares.png
+   :width: 100%
+
+   Release 1.4's final layout (L78) with the 40 spare islands marked green,
+   generated from the final DEF by ``make spares-layout-picture``.
+
+The block has 44,028 placed cells, 1,541 more than release 1.3, at a cell
+area of 6,234 um2 (1.3: 6,086 um2) and a utilization of 58.4% (L78). Only
+6,731 cells (15.3%) are SLVT, against 25.1% in release 1.3, since repair
+needed fewer of them on this placement. The static drop is 0.373% on VDD and
+0.36% on VSS.
+
+Global routing ends 9 tracks over its derated capacity on 9 gcell edges,
+each one track over with free tracks, against 3 for release 1.3, and
+detailed routing closes with no marker. Five of the edges are on the M5
+strap column at x = 83.8 um in lane 1's rows, the column that carried 1.3's
+overflow; one is on the column at x = 132.2 um, 1.2 um east of island
+``spare_solver_1``; the rest are 3 to 18 um from the nearest island. The
+first islands stood in three rows 4.4 um wide, right beside the strap
+columns, and all five of their overflow edges were on strap columns beside
+an island; with the 0.7 um margin the overflow fell to one edge, with the flops
+behind their gates. Moving the flops to the free clock changed the tree and
+repair, and with them the placement, and the overflow came back to nine
+edges with the islands where they were. The global router's extra
+iterations stop at nine after ten rounds, with 30 or 100 allowed. The
+records are in runs/l78_spares.rst.

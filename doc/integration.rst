@@ -703,6 +703,135 @@ which gives 1.1's column as the table for 1.2 does. The budgets count from
 the mean clock arrival, 192.8 ps at SS and 119.7 ps at FF in sign-off (1.1:
 188.9 and 120.7, L67).
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's function, RTL and register map with 40 islands
+of spare cells in its base layers, placed and routed afresh (run L78) on
+1.1's die, pins and power grid with 1.3's layout settings, so the chip can
+take it in 1.1's slot. Sign-off of L78 reads +66.6 ps of setup slack at SS
+in ``func`` and +16.7 ps of hold slack at FF.
+
+``make views`` writes the 1.4 views under build/spares/views and checks them
+as 1.0's are, and on L78 the check passes, with a LEF equal to 1.1's byte
+for byte. ``make spares-views-check-faults`` fails, as it must, on each
+damaged copy of the 1.4 views.
+
+.. list-table:: What changes for the chip in release 1.4 (L78)
+   :header-rows: 1
+
+   * - view or figure
+     - change
+   * - LEF
+     - none: equal to 1.1's byte for byte
+   * - GDS, netlist, SPEF
+     - placed and routed afresh inside the same die, pins and grid, with
+       44,028 placed cells, 15.3% of them SLVT. The netlist carries the 960
+       spares as they are, named ``spare_REGION_N_KIND`` (for example
+       ``spare_solver_3_nand21``). An ECO made on 1.3's layout does not carry
+       over.
+   * - Liberty
+     - same pins and arcs at SS, TT and FF. The clock insertion is about
+       17 ps later than 1.3's (table below), since the tree has 160 more
+       sinks.
+   * - power and drop
+     - 23.13 mW at TT on the workload (1.3: 22.79 mW). The spares take
+       0.21 mW, nearly all of it the spare flops' clock pins; their leakage
+       is 1.3 uW. Static drop 0.37% on the worst rail.
+   * - scan chains
+     - chains 0 to 6 hold 895, 895, 895, 894, 895, 895 and 894 flops, 160 of
+       them spares, and chain 7 holds 157 with the ring node's four. Data
+       comes out of ``scan_out[0]``, ``[1]``, ``[2]``, ``[4]``, ``[5]`` and
+       ``[7]`` inverted (1.3: ``[0]``, ``[2]``, ``[4]``, ``[7]``). The chain
+       description view gives the new order. The spare flops load 0 in
+       capture, so a pattern expects 0 from each.
+   * - software
+     - none: the register map is 1.3's
+
+.. list-table:: Timing model arcs of release 1.3 (L74) and release 1.4 (L78),
+   in ps
+   :header-rows: 1
+
+   * - arc
+     - 1.3 SS
+     - 1.4 SS
+     - 1.3 FF
+     - 1.4 FF
+   * - ``clk`` insertion, late (``max_clock_tree_path``)
+     - 192.0
+     - 209.6
+     - 123.2
+     - 135.2
+   * - ``clk`` insertion, early (``min_clock_tree_path``)
+     - 123.4
+     - 140.8
+     - 77.9
+     - 90.6
+   * - ``clk`` minimum period
+     - 891.1
+     - 888.1
+     - 539.6
+     - 525.9
+   * - ``cmd_data[0]`` clock-to-output
+     - 335.6
+     - 352.8
+     - 188.7
+     - 204.9
+   * - ``cmd_data`` clock-to-output, worst bit
+     - 366.2 (bit 19)
+     - 377.3 (bit 21)
+     - 203.3 (bit 19)
+     - 213.2 (bit 14)
+   * - ``res_data`` setup, worst bit
+     - -25.5 (bit 1)
+     - -49.1 (bit 18)
+     - -27.0 (bit 1)
+     - -45.5 (bit 18)
+   * - ``res_data`` hold, worst bit
+     - 104.1 (bit 5)
+     - 124.6 (bit 10)
+     - 74.7 (bit 5)
+     - 92.2 (bit 5)
+   * - ``scan_out[0]`` to ``scan_out[6]`` clock-to-output, worst
+     - 319.6 (``scan_out[6]``)
+     - 346.0 (``scan_out[6]``)
+     - 186.6 (``scan_out[6]``)
+     - 204.2 (``scan_out[2]``)
+   * - ``scan_out[7]`` clock-to-output, from ``ring_clk``
+     - 147.7
+     - 159.5
+     - 86.0
+     - 90.4
+
+The budgets count from the mean clock arrival, 213.6 ps at SS and 134.0 ps
+at FF in sign-off (1.3: 192.8 and 119.7), so the block's ports meet the same
+budgets as before, later by the same amount as its tree. A chip tree
+balanced to 1.3's models must take the later insertion into account.
+
+Spare cells and metal fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares stand in 40 islands of 24 cells over the south band and the
+strip east of the accumulator macros, near the registers of each region:
+nine islands among the lanes, six on the history path, eight in the
+statistics unit, twelve in the solver, four in control and one in the ring
+node (doc/layout_spares.png; ``spare_cells.tsv`` in the flow's results lists
+each cell with its place). Each island holds four scan flops on the
+region's clock and chain, one clock gate, three inverters, two buffers,
+three two-input NANDs and NORs, one AO21, AO22 and OA21, two XORs and its
+ties. Their inputs are tied low and their outputs open, and the flops load
+0 at every edge.
+
+A metal fix is asked for as a change to the RTL, with the reason, the
+registers that it touches and the test that shows it. The block team writes
+it as patches and a change list (doc/eco.rst, Metal-only ECOs on release
+1.4), signs it off with the base layers frozen, and hands over new GDS,
+netlist, SPEF, Liberty and scan views. The LEF, the pins and the base layers
+stay as they are, so the chip's floorplan and its base masks need no change;
+the metal and via masks of the block do. The metal-only trial changed the
+reset value of ``LOADING`` with four spares of one island and eight rerouted
+nets (L79); it is not a release.
+
 Known limits
 ------------
 

@@ -636,3 +636,56 @@ What was not proved
   and the model of a read-write collision, are outside this check.
 * Scan chains are stitched in the layout, not in the RTL, so scan shift and
   capture through the chains are not covered.
+
+Release 1.4: the spare cells
+----------------------------
+
+Release 1.4 has release 1.3's RTL, cases and bench unchanged, so the bench,
+coverage and mutant runs are release 1.3's, and sign-off runs them again on
+1.4's netlist and description. What is new is in the layout:
+
+* ``make spares-check`` reads the final database against the list that the
+  spare step wrote: every spare where it was placed, as the cell it was made
+  as, FIRM and dont_touch; every gate and clock gate input on its island's
+  low tie and no output connected; every spare flop with D on the tie, SE on
+  ``scan_en`` through buffers or an even number of inverters, SI on a chain
+  and its clock from its region's clock pin. CI runs it on the placed
+  database.
+* ``make spares-check-faults`` plants seven faults in a copy of the
+  database, one run each (a spare moved by one site, resized, removed, its
+  output used, an input untied, the spare high tie driving a clock gate's
+  enable, a flop's scan input cut), and passes only if the check fails on
+  each with the message for that fault. CI runs it on the placed database.
+* Sign-off's equivalence and RTL checks compare the final netlist, spares
+  included, with release 1.3's synthesis and RTL. The spare flops load a
+  constant, and the gates drive nothing, so neither check needs an entry
+  for them. A first layout whose spare flops hung behind held gates failed
+  both equivalence and the constrained-endpoints check (L78), which is how
+  that scheme was dropped.
+* The own sign-off's scan shift runs through every chain with the spare
+  flops on it, and the views check traces them in the hand-off netlist.
+
+The metal-only trial
+--------------------
+
+The trial changes the reset value of ``LOADING`` from 0x0100 to 0x0080 and
+is not a release. Its patches (``eco/loading_*.patch``) change the RTL, the
+model and its own test, the case generator, and the testbench's expected
+reset value; three scenarios change (``ring``, ``ring_1_0`` and
+``core_reset``, one expected word each time ``LOADING`` is read after a
+reset) and no expected command does, since every generated solver run
+writes ``LOADING`` first. ``make metaltrial-vectors`` holds the other 17
+case files equal to release 1.3's.
+
+``make metaltrial-bench`` runs the 12 runs of the description on the trial's
+RTL, and all pass. ``make metaltrial-bench-faults`` runs the trial's bench
+and cases on release 1.3's RTL and passes only if ``ring``,
+``core_reset`` (with ``sram_gate``), ``handshake_reset`` and
+``both_resets`` stop on the old value and every other run passes. Two runs
+cannot see the change: ``ring_reset`` reads back only a ``LOADING`` that it
+wrote, and ``reload_solver`` solves zero lags, which fall back at any
+``LOADING``.
+
+Sign-off of the trial compares its routed netlist with the synthesis of the
+trial's RTL (``equiv``) and with that RTL (``rtl``), and runs the bench,
+coverage and mutants on the trial's sources (L79).

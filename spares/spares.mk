@@ -120,3 +120,19 @@ spares-views-check-faults: spares-final lowpower-reference-views
 ifndef ECO_INNER
 views: spares-views
 endif
+
+# Slack of the SRAM gates' enables and of the LOADING registers at each
+# corner, on the final database and the extraction of each configuration's
+# last whole sign-off
+PATHS_RUNS ?= goshawk_mfb-lowpower:$(LOWPOWER_RESULTS) goshawk_mfb-spares:$(SPARES_RESULTS) \
+    goshawk_mfb-metaltrial:$(METALTRIAL_RESULTS)
+.PHONY: spares-paths
+spares-paths:
+	for run in $(PATHS_RUNS); do \
+	    for corner in SS TT FF; do \
+	        echo "$${run%%:*} $$corner"; \
+	        CORNER=$$corner SDC=$(abspath constraints/func.sdc) FLOW_HOME=$(FLOW_HOME) DATABASE=$${run#*:}/6_final.odb \
+	            SPEF=build/signoff/$${run%%:*}/parasitics/$$corner.spef \
+	            $(LAYOUT_SCRIPT) spares/report_paths.tcl 2>&1 | grep -E '^paths:|rror' || exit 1; \
+	    done; \
+	done
