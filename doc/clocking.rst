@@ -506,3 +506,39 @@ hold binds, come out at 22 to 34 ps on the routed block (L22). Hold at the
 SRAM inputs was not counted on L22; in L3 two buffers remained there. Setting
 the advance from the routed block at FF, which would tie it to the corner
 where it matters, is not done.
+
+Release 1.4
+-----------
+
+Release 1.4 builds its tree as release 1.3 does, with 160 more sinks: the
+spare flops of the 40 islands hang on their region's free-running clock
+(floorplan, Release 1.4), 156 on ``clk`` and 4 on ``ring_clk``. The spare
+clock gates are tied off whole and take no part in the tree. The tree is
+deeper for it, and its registers sit about 18 ps later at SS than 1.3's.
+
+.. list-table:: Clock arrival at the registers, routed block (L78, extracted wires, OCV derates off), ps
+   :header-rows: 1
+
+   * - group
+     - 1.3 SS mean / spread
+     - 1.4 SS mean / spread
+     - 1.4 FF mean / spread
+   * - ``clk``, every register
+     - 198.7 / 18.5
+     - 217.2 / 26.6
+     - 135.2 / 22.9
+   * - ``clk``, ungated registers (1.4: with the spare flops)
+     - 197.9 / 13.3
+     - 212.6 / 15.1
+     - 131.0 / 16.5
+   * - ``ring_clk``
+     - 64.1 / 2.3
+     - 63.3 / 2.0
+     - 39.8 / 1.9
+
+With the later register tree the SRAM clock picks find taps near their aims:
+every one of the seven is within 5 ps of it on placement estimates (1.3: up
+to 14.8 ps late), for example ``post_cts: u_hist_a0.u_macro clock at 188.2
+ps, 3.1 ps from its aim of 185.1, on clknet_leaf_0_clk``. On the routed
+block the SRAM clocks run 33 to 58 ps ahead of their registers at SS and 19
+to 36 ps at FF (``make spares-clock-report``).

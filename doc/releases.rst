@@ -1,12 +1,12 @@
 Goshawk-MFB releases
 ====================
 
-Goshawk-MFB has been released four times on the same 3:2 die, pins and
+Goshawk-MFB has been released five times on the same 3:2 die, pins and
 supply pins. Release 1.0 is the block as specified. Release 1.1 adds the
 command clamp as an ECO on 1.0's final layout, release 1.2 is 1.1's function
-placed and routed afresh at an 869 ps clock, and release 1.3 is 1.1's function
+placed and routed afresh at an 869 ps clock, release 1.3 is 1.1's function
 with each SRAM clocked through a gate of its own, placed and routed afresh at
-943 ps. The run table and the records of the runs that decided something are
+943 ps, and release 1.4 is release 1.3 with spare cells in its base layers. The run table and the records of the runs that decided something are
 in runs/.
 
 RTL freeze
@@ -426,3 +426,140 @@ the SRAM views:
   stopped SRAM clock (R12, R13).
 * The saving rests on the kit's fake SRAM views and the workload's idle
   cycles; no run at a higher frame rate was made (R14).
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's RTL, cases, bench, register map and ring
+protocol, placed and routed afresh at 943 ps on release 1.1's die, pins and
+supply pins with 40 islands of 24 spare cells (960 cells, 2.5% of the placed
+cells) in its base layers (floorplan, Release 1.4). Its sign-off
+configuration is ``goshawk_mfb-spares``: the locked limits, a frozen table
+that keeps 1.1's ports, pins, pin order and outline, and a goal of at most
+28.0 mW, as 1.3's. The layout is L78, signed off and recorded in L80.
+
+.. list-table:: Release 1.4 against its targets (L78, signed off in L80)
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - 1.3 (L74)
+     - 1.4
+   * - spares
+     - about 2 to 3% of the placed cells, every region
+     - none
+     - 960 in 40 islands: lanes 9, history path 6, statistics 8, solver 12,
+       control 4, ring node 1
+   * - power on the workload at TT
+     - 28.0 mW at most
+     - 22.785 mW
+     - 23.131 mW, of which the spares take 0.210 mW (leakage 0.0013 mW)
+   * - setup slack, ``func``, at SS / TT / FF
+     - 0 ps
+     - +57.9 / +291.9 / +346.4 ps
+     - +66.6 / +304.4 / +355.0 ps
+   * - hold slack, at FF / TT / SS
+     - 0 ps
+     - +18.8 / +29.0 / +43.0 ps
+     - +16.7 / +27.5 / +44.6 ps
+   * - SRAM gate enables, setup at SS / TT / FF (``make spares-paths``)
+     - 0 ps
+     - +142.0 / +350.2 / +464.4 ps
+     - +145.5 / +353.9 / +465.2 ps
+   * - SRAM gate enables, hold at FF / TT / SS
+     - 0 ps
+     - +146.5 / +197.8 / +285.6 ps
+     - +154.1 / +203.8 / +292.5 ps
+   * - static IR drop, VDD / VSS
+     - 2%
+     - 0.654% / 0.649%
+     - 0.373% / 0.36%
+   * - SLVT share of cells
+     - 35% at most
+     - 25.1%
+     - 15.3%, 6,731 of 44,028 placed cells
+   * - global routing overflow, flow's own route
+     - none (aim)
+     - 3 tracks on 3 edges
+     - 9 tracks on 9 edges, each one over with free tracks
+   * - detailed routing markers
+     - 0
+     - 0
+     - 0
+   * - DRC
+     - 0 judged markers
+     - 215 of 368 windows in 9 draws (L76)
+     - the default draw of 74 windows, 0 judged markers (L80)
+   * - die, pins, LEF
+     - release 1.1's
+     - frozen check passes, LEF equal to 1.1's
+     - frozen check passes, LEF equal to 1.1's byte for byte
+   * - scan chains, ``clk`` and ``ring_clk``
+     - within 10%
+     - 873 to 872, 153
+     - 895, 895, 895, 894, 895, 895 and 894, 157, with the 160 spare
+       flops (156 on the core chains, 4 on chain 7)
+   * - latency and frame time
+     - 8 cycles, 128 cycles
+     - 8 and 128 (bench ``workload``, L76)
+     - 8 and 128 (bench ``workload``, L80)
+   * - bench, coverage, mutants
+     - sign-off's bars
+     - 12 runs, 98.66% / 97.76%, 29 of 30 and 19 of 20 (L76)
+     - the same (L80)
+
+The SRAM gate figures of both releases are read by ``spares/report_paths.tcl``
+on sign-off's extraction. L74's record gave +170.7 / +384.2 / +502.2 ps of
+setup for 1.3 from a script that is not in the repository (run L78).
+
+Data comes out of ``scan_out[0]``, ``[1]``, ``[2]``, ``[4]``, ``[5]`` and
+``[7]`` inverted (integration, Release 1.4). The spare flops hang on the
+free-running clock and load 0 at every edge. A first layout with them
+behind held clock gates failed sign-off's constrained-endpoints and
+equivalence checks (L78).
+
+The metal-only trial
+--------------------
+
+The trial (not a release) changes the reset value of ``LOADING`` from 0x0100
+to 0x0080 on release 1.4's routed database with spares alone (doc/eco.rst,
+run L79). Four spares of the control island beside ``u_cmd`` (two inverters,
+two NORs) and eight rerouted nets do it, and ``make metaltrial-signoff``
+gave ``SIGNOFF PASS goshawk_mfb-metaltrial: 29 passed``, with the base
+layers frozen and 0 cells added, removed, resized and moved.
+
+.. figure:: layout_metaltrial.png
+   :width: 480
+
+   The trial's layout (L79) with the four spares that it used marked, in
+   the control region of the band below the history block. Generated by
+   ``make metaltrial-layout-picture``.
+
+Release run
+-----------
+
+The release commit of 1.4 is tagged ``v1.4``. ``make signoff
+SIGNOFF_ARGS=--release`` in a clean clone of it beside the locked limits,
+with an empty build folder, is run L81.
+
+Open in release 1.4, besides the items of 1.3:
+
+* Global routing ends 9 tracks over on 9 edges, against 3 for release 1.3,
+  and the aim of none is not met. Five are on the strap column at x = 83.8
+  um that carried 1.3's overflow; one lies 1.2 um from an island. The count
+  moved between 5, 1 and 9 over the three layouts of L78 with small changes,
+  and the router's extra iterations do not lower it.
+* DRC ran on the default draw of 74 windows only; no seeded draws of 1.4.
+* The clock insertion of the models is about 17 ps later than 1.3's, from
+  the spare flops' 160 sinks; a chip tree balanced to 1.3's models must
+  allow for it.
+* The spares are LVT and their mix is fixed. A fix that needs more than an
+  island's four flops or one clock gate spreads into the next islands of
+  its region, with longer wires; the largest region (solver) has 48 spare
+  flops and the ring node 4.
+* Using a spare flop with an enable moves its clock behind the island's
+  clock gate, which adds the gate's delay to its clock; no trial has used
+  a spare flop or the clock gate.
+* The metal-only stage has been tried on one change of four gates. Its
+  detailed routing may move neighbouring wires, so "metal only" holds for the
+  masks of the base layers, not for every metal layer's unchanged wires.

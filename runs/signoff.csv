@@ -59,3 +59,33 @@ goshawk_mfb-lowpower,setup_slack_ns,0.057904
 goshawk_mfb-lowpower,synth_cells,35223
 goshawk_mfb-lowpower,timed_endpoints,28600
 goshawk_mfb-lowpower,wire_length_um,575800
+goshawk_mfb-metaltrial,bench_frame_cycles,128
+goshawk_mfb-metaltrial,bench_latency_cycles,8
+goshawk_mfb-metaltrial,cell_area_um2,6234.32
+goshawk_mfb-metaltrial,core_area_um2,33520.9
+goshawk_mfb-metaltrial,die_area_um2,35039.2
+goshawk_mfb-metaltrial,excepted_endpoints,348
+goshawk_mfb-metaltrial,exceptions,12
+goshawk_mfb-metaltrial,hold_slack_ns,0.016725
+goshawk_mfb-metaltrial,max_delays_ns,0.943
+goshawk_mfb-metaltrial,period_ns,0.943
+goshawk_mfb-metaltrial,power_mw,23.131
+goshawk_mfb-metaltrial,setup_slack_ns,0.066604
+goshawk_mfb-metaltrial,synth_cells,35117
+goshawk_mfb-metaltrial,timed_endpoints,28920
+goshawk_mfb-metaltrial,wire_length_um,579570
+goshawk_mfb-spares,bench_frame_cycles,128
+goshawk_mfb-spares,bench_latency_cycles,8
+goshawk_mfb-spares,cell_area_um2,6234.32
+goshawk_mfb-spares,core_area_um2,33520.9
+goshawk_mfb-spares,die_area_um2,35039.2
+goshawk_mfb-spares,excepted_endpoints,348
+goshawk_mfb-spares,exceptions,12
+goshawk_mfb-spares,hold_slack_ns,0.016725
+goshawk_mfb-spares,max_delays_ns,0.943
+goshawk_mfb-spares,period_ns,0.943
+goshawk_mfb-spares,power_mw,23.131
+goshawk_mfb-spares,setup_slack_ns,0.066604
+goshawk_mfb-spares,synth_cells,35223
+goshawk_mfb-spares,timed_endpoints,28920
+goshawk_mfb-spares,wire_length_um,579557
