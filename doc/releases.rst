@@ -489,7 +489,7 @@ that keeps 1.1's ports, pins, pin order and outline, and a goal of at most
    * - DRC
      - 0 judged markers
      - 215 of 368 windows in 9 draws (L76)
-     - the default draw of 74 windows, 0 judged markers (L80)
+     - 197 of 368 windows in 7 draws, 0 judged markers (L80)
    * - die, pins, LEF
      - release 1.1's
      - frozen check passes, LEF equal to 1.1's
@@ -538,9 +538,13 @@ layers frozen and 0 cells added, removed, resized and moved.
 Release run
 -----------
 
-The release commit of 1.4 is tagged ``v1.4``. ``make signoff
-SIGNOFF_ARGS=--release`` in a clean clone of it beside the locked limits,
-with an empty build folder, is run L81.
+The release commit is dd54480, tag ``v1.4``. A fresh clone of it beside the
+locked limits, with an empty build folder, ran ``make signoff
+SIGNOFF_ARGS=--release`` in 88 minutes 14 seconds (L81): ``SIGNOFF PASS``
+for goshawk_mfb (29 passed), goshawk_mfb-clamp, goshawk_mfb-1150,
+goshawk_mfb-lowpower and goshawk_mfb-spares (30 passed each), and the
+project's own sign-off 24 of 24 for each. Its five final DEFs equal the
+working tree's byte for byte.
 
 Open in release 1.4, besides the items of 1.3:
 
@@ -549,7 +553,7 @@ Open in release 1.4, besides the items of 1.3:
   um that carried 1.3's overflow; one lies 1.2 um from an island. The count
   moved between 5, 1 and 9 over the three layouts of L78 with small changes,
   and the router's extra iterations do not lower it.
-* DRC ran on the default draw of 74 windows only; no seeded draws of 1.4.
+* DRC checked 197 of 368 windows in 7 draws (L80); 171 are unchecked.
 * The clock insertion of the models is about 17 ps later than 1.3's, from
   the spare flops' 160 sinks; a chip tree balanced to 1.3's models must
   allow for it.

@@ -27,3 +27,28 @@ at SS and +16.7 ps of hold at FF, latency 8 cycles and 128 cycles a frame on
 the bench's ``workload`` run. The row of ``goshawk_mfb-spares`` in
 runs/signoff.csv comes from this run. ``make spares-own-signoff`` passes 24
 of 24 items on the same database.
+
+DRC draws
+---------
+
+Beside the record and the release run, the deck ran to its end on release
+1.4's GDS on seeds 51, 41, 26, 40, 2 and 39, each with its own ``--out``
+(``signoff run signoff/goshawk_mfb-spares.toml --only drc --seed N``), 20 to
+23 minutes each at 2 threads. ``grade/drc_draws.py`` counts the windows that
+they and the default draw of this run reached:
+
+.. code-block:: text
+
+   drc_draws: build/signoff/goshawk_mfb-spares/drc reached 74 windows, 74 new, 74 so far
+   drc_draws: build/signoff/sp-drc-51/drc reached 74 windows, 43 new, 117 so far
+   drc_draws: build/signoff/sp-drc-41/drc reached 74 windows, 28 new, 145 so far
+   drc_draws: build/signoff/sp-drc-26/drc reached 74 windows, 21 new, 166 so far
+   drc_draws: build/signoff/sp-drc-40/drc reached 74 windows, 10 new, 176 so far
+   drc_draws: build/signoff/sp-drc-2/drc reached 74 windows, 12 new, 188 so far
+   drc_draws: build/signoff/sp-drc-39/drc reached 74 windows, 9 new, 197 so far
+
+Every draw passed with 0 judged markers (39,771 to 43,403 markers in the 14
+or 15 rules that stock blocks break, not judged). 171 of the 368 windows
+are unchecked on release 1.4, most of them over the SRAMs and in the top
+margin, as for the earlier releases. The trial's layout had the default
+draw only (L79).
