@@ -546,6 +546,12 @@ goshawk_mfb-lowpower and goshawk_mfb-spares (30 passed each), and the
 project's own sign-off 24 of 24 for each. Its five final DEFs equal the
 working tree's byte for byte.
 
+After the machine was replaced, a fresh clone of 93fd44c (the release
+commit with its record) repeated the release run in 83 minutes 28 seconds
+with the same verdicts and the same five final DEFs, and then rebuilt the
+metal-only trial and signed it off with the release bars, its figures equal
+to L79's row (L82).
+
 Open in release 1.4, besides the items of 1.3:
 
 * Global routing ends 9 tracks over on 9 edges, against 3 for release 1.3,

@@ -911,6 +911,19 @@ the tracks over the capacity for each draw, and setup and hold are draw 1's.
      - 19,589
      - 44,028
 
+   * - L82
+     - L81 again on a replacement machine, from a clean clone of commit
+       93fd44c, and the metal-only trial with the release bars
+       (`l82_release_signoff.rst`)
+     - GDS, whole sign-off
+     - +54.9
+     - 0
+     - +18.3
+     - as L78
+     - 0
+     - 19,589
+     - 44,028
+
 L12 repeats L10 from the floorplan on, at 8 threads, with the tree's options
 moved into the tools' make include: its final DEF is equal to L10's byte for
 byte, and so are those of L14 and L16, which rebuilt L12 after the trials L13
@@ -920,7 +933,7 @@ cells and 6,243 registers as L2's, its DEF was equal to L12's byte for byte
 and its GDS to L18's shape for shape. L2 to L22 share L2's netlist.
 
 The speed grade's final layout is L69; L71 and L73 rebuilt it with the same
-DEF. Release 1.3's final layout is L74; L76 signed it off and L77 rebuilt it with the same DEF. Release 1.4's final layout is L78; L80 signed it off and L81 rebuilt it with the same DEF.
+DEF. Release 1.3's final layout is L74; L76 signed it off and L77 rebuilt it with the same DEF. Release 1.4's final layout is L78; L80 signed it off, and L81 and L82 rebuilt it with the same DEF.
 
 The final layout is L65; L66 rebuilt it from a clean clone of the release
 commit with the same DEF. Sign-off's own timing of it, on its extraction at all
