@@ -22,6 +22,7 @@ include lowpower/lowpower.mk
 include tools/lowpower_equivalence.mk
 include spares/spares.mk
 include metaltrial/metaltrial.mk
+include compact/compact.mk
 
 # Reference model and vectors
 model-test:
@@ -37,7 +38,7 @@ vectors-check:
 signoff-ci:
 	signoff run signoff/goshawk_mfb.toml --only lock,design,bench,coverage,mutants
 
-test: model-test vectors-check signoff-ci ci-flow equivalence early floorplan-check eco-ci grade-ci lowpower-ci spares-ci metaltrial-ci
+test: model-test vectors-check signoff-ci ci-flow equivalence early floorplan-check eco-ci grade-ci lowpower-ci spares-ci metaltrial-ci compact-ci
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/eco $(BUILD)/g1150 $(BUILD)/lowpower $(BUILD)/spares $(BUILD)/metaltrial
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/eco $(BUILD)/g1150 $(BUILD)/lowpower $(BUILD)/spares $(BUILD)/metaltrial $(BUILD)/compact

@@ -43,6 +43,9 @@ report_checks -path_delay min -group_path_count 5 -format end
 # Margins: what is left between these wires and sign-off's extraction
 set setup_margin 5
 set hold_margin 5
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 if {$setup >= $setup_margin && $hold >= $hold_margin && $electrical == 0} {
     puts "eco: nothing to repair"
     write_db $::env(ECO_DATABASE)

@@ -28,7 +28,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_SCRIPTS := flow/config.mk $(FLOW_CONFIG) flow/outline.mk flow/plan.tcl flow/pins.tcl flow/scan_swap.tcl \
-    flow/macros.tcl flow/pdn.tcl flow/slices.tcl $(sort $(FLOW_SDC) constraints/flow.sdc constraints/interface.sdc)
+    flow/macros.tcl flow/pdn.tcl flow/slices.tcl $(sort $(FLOW_SDC) constraints/flow.sdc constraints/interface.sdc) $(FLOORPLAN_EXTRA)
 # A release's own hooks (FLOW_PLACE_SCRIPTS, FLOW_CTS_SCRIPTS) redo their stages too
 PLACE_SCRIPTS := flow/scan_stitch.tcl $(FLOW_PLACE_SCRIPTS)
 CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl $(FLOW_CTS_SCRIPTS)
@@ -110,10 +110,13 @@ route: $(FLOW_RESULTS)/5_2_drt.odb
 # ECO on the routed database: the last setup, hold and slew misses
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_drt.odb flow/eco.tcl flow/libraries.tcl $(FLOW_SDC)
 	mkdir -p $(FLOW_BUILD)/reports
-	DATABASE=$< ECO_DATABASE=$@ SDC=$(abspath $(FLOW_SDC)) ECO_REPAIR_ARGS="$(LAYOUT_ECO_REPAIR_ARGS)" \
+	DATABASE=$< ECO_DATABASE=$@ SDC=$(abspath $(FLOW_SDC)) ECO_REPAIR_ARGS="$(LAYOUT_ECO_REPAIR_ARGS)" ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) \
 	    $(LAYOUT_SCRIPT) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/reports/eco.log; test $${PIPESTATUS[0]} -eq 0
 
 eco: $(FLOW_RESULTS)/5_2_route.odb
+
+# Hold slack that the ECO keeps in hand, in ps (empty: the script's 5 ps)
+FLOW_ECO_HOLD_MARGIN ?=
 
 # Fill, the final database, DEF and GDS. The GDS is the stock merge, with the
 # SRAMs as their LEF abstracts (the kit has no layout of them).
@@ -203,9 +206,11 @@ early: $(PLACED_DEF)
 # for the ECO of release 1.1 (eco/eco.mk), then for the speed grade of
 # release 1.2 (grade/grade.mk), then for the SRAM clock gates of release 1.3
 # (lowpower/lowpower.mk), then for the spare cells of release 1.4
-# (spares/spares.mk). All run to the end, one after the other; any failing
-# fails the target. The metal-only trial on release 1.4 is not a release and
-# has a target of its own (make metaltrial-signoff).
+# (spares/spares.mk), then for the metal-only trial on release 1.4
+# (metaltrial/metaltrial.mk), which is not a release but an ECO with a
+# configuration of its own, and last for the compact die of release 1.5
+# (compact/compact.mk). All run to the end, one after the other; any failing
+# fails the target.
 SIGNOFF_SCRIPTS ?= own-signoff
 SIGNOFF_JOBS ?= $(FLOW_THREADS)
 SIGNOFF_ARGS ?=
@@ -217,6 +222,8 @@ signoff: $(FINAL_GDS) $(NETLIST)
 	$(MAKE) --no-print-directory grade-signoff grade-own-signoff || status=1; \
 	$(MAKE) --no-print-directory lowpower-signoff lowpower-own-signoff || status=1; \
 	$(MAKE) --no-print-directory spares-signoff spares-own-signoff || status=1; \
+	$(MAKE) --no-print-directory metaltrial-signoff metaltrial-own-signoff || status=1; \
+	$(MAKE) --no-print-directory compact-signoff compact-own-signoff || status=1; \
 	exit $$status
 
 # Timing alone between layouts

@@ -13,7 +13,28 @@ proc east {port y} {
 }
 proc south {port fraction {offset 0.0}} {
     set x [expr {$plan::core_x0 + $fraction * ($plan::core_x1 - $plan::core_x0) + $offset}]
+    set x [pin_clear_of_straps $x]
     place_pin -pin_name $port -layer M5 -location [list $x $plan::die_y0] -force_to_die_boundary
+}
+
+# South pins clear of the M5 strap pairs
+# A south pin's M5 wire runs north into the core. Under a strap pair it
+# meets the pair 1.6 um up and must step aside. The compact die (release
+# 1.5) moves such a pin east, 0.2 um clear of the pair. The grid is built
+# after the pins, so its pairs are taken from pdn.tcl's rule: the first
+# strap's centre at the offset from the core edge, pairs 0.312 um wide.
+proc pin_clear_of_straps {x} {
+    if {![info exists ::env(SOUTH_PINS_CLEAR_OF_STRAPS)] || !$::env(SOUTH_PINS_CLEAR_OF_STRAPS)} {
+        return $x
+    }
+    set pitch $::env(PDN_M5_PITCH)
+    set first [expr {$plan::core_x0 + $::env(PDN_M5_OFFSET) - 0.06}]
+    set pair [expr {floor(($x - $first + 0.2) / $pitch)}]
+    set left [expr {$first + $pair * $pitch}]
+    if {$x > $left - 0.2 && $x < $left + 0.312 + 0.2} {
+        set x [expr {$left + 0.312 + 0.2}]
+    }
+    return $x
 }
 
 # Residual input, west edge, each lane's half word in its own rows

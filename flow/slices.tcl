@@ -208,8 +208,11 @@ foreach lane {0 1} {
                 set columns [expr {int(ceil(double([llength $group]) / ($plan::lane_rows / $row_step)))}]
                 # The tap read columns stand in the east half of the mouth, so
                 # that the history read data pass them before the strap pair
-                # at its middle.
-                if {$centre == $taps_mouth} {
+                # at its middle. Where that would bring them within two
+                # column gaps of the operand columns (three columns on the
+                # compact die), they are centred on the mouth instead.
+                set crowded [expr {$centre + $columns * $width > $operand_left - 2 * $column_gap}]
+                if {$centre == $taps_mouth && !$crowded} {
                     place_columns $group $lane $stage $centre
                 } else {
                     place_columns $group $lane $stage [expr {$centre - $columns * $width / 2}]

@@ -141,6 +141,15 @@ foreach entry [lsort -real -decreasing -index 1 $remainders] {
     incr assigned
 }
 
+# A release that keeps another's spares names its islands by region
+if {[info exists ::env(SPARE_ISLANDS)] && $::env(SPARE_ISLANDS) ne ""} {
+    array set island_count $::env(SPARE_ISLANDS)
+    set islands 0
+    foreach region $regions {
+        incr islands $island_count($region)
+    }
+}
+
 # Island targets: the centres of k-means clusters of the region's registers
 proc clusters {points count} {
     set points [lsort -integer -index 0 $points]

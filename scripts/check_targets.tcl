@@ -61,11 +61,16 @@ if {$instances == 0} {
     error "no instances read from $netlist"
 }
 
+# The compact die's target comes with its outline; every other release's is 56%.
+set start 56.0
+if {[info exists ::env(START_UTILIZATION)] && $::env(START_UTILIZATION) ne ""} {
+    set start [expr {100.0 * $::env(START_UTILIZATION)}]
+}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $width / $height}]
-item starting_utilization [expr {abs($utilization - 56.0) <= 1.0}] \
+item starting_utilization [expr {abs($utilization - $start) <= 1.0}] \
     [format "%.2f%% (cells %.1f um2 with scan flops, macros %.1f um2, core %.3f x %.3f um)" \
         $utilization $cell_area $macro_area $width $height] \
-    "outside 56% +-1 point"
+    [format "outside %.1f%% +-1 point" $start]
 
 set ratio [expr {$width / $height}]
 item core_aspect [expr {abs($ratio / 1.5 - 1.0) <= 0.01}] \

@@ -5,6 +5,8 @@ OWN_FAULT_DIR := $(OWN_DIR)/faults
 OWN_OUT ?= $(OWN_DIR)
 OWN = python3 scripts/own_signoff.py
 OWN_TIMEOUT ?= 1800
+# Starting utilization as a fraction, where a release's outline sets its own
+OWN_START_UTILIZATION ?=
 
 # The final database, else the newest stage that the flow has written
 OWN_STAGES := 6_final 5_route 5_3_fillcell 5_2_route 5_2_drt 5_1_grt 4_cts 3_place
@@ -48,7 +50,7 @@ reset-xprop:
 # Starting utilization, 3:2 core and die, SLVT share
 check-targets:
 	mkdir -p $(OWN_OUT)
-	DATABASE=$(OWN_DB) NETLIST=$(OWN_NETLIST) timeout $(OWN_TIMEOUT) $(CHECK_SCRIPT) scripts/check_targets.tcl \
+	DATABASE=$(OWN_DB) NETLIST=$(OWN_NETLIST) START_UTILIZATION=$(OWN_START_UTILIZATION) timeout $(OWN_TIMEOUT) $(CHECK_SCRIPT) scripts/check_targets.tcl \
 	    > $(OWN_OUT)/targets.log 2>&1; \
 	$(OWN) items targets $$? $(OWN_OUT)/targets.log $(OWN_OUT)/targets.items \
 	    --expect starting_utilization,core_aspect,die_aspect,slvt_share
