@@ -409,3 +409,99 @@ testbench prints them.
      - As for the older gates; the integration notes ask for a settled
        cycle.
      - none
+
+Release 1.5: the compact die
+----------------------------
+
+The floorplan of release 1.5 (doc/floorplan.rst, Release 1.5) changes the
+macro arrangement, the channels and the grid, so it was reviewed against the
+requirements on its own before the release layout was built. The review had
+the chapter, the scripts, the floorplan database and the first global
+placement of L84, and worked the outline, the channels' tracks against the
+macros' pins, the band's rows against the slice columns, the read paths
+against the period, the strap columns against the dense rows and the
+islands' places. It ran its own global route and placement-based timing.
+Runs are named as in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - Island ``spare_solver_8`` stood over an M5 pair in the strip east of
+       ``u_acc_hi`` (x 206.874 to 209.736 um against straps at 207.924 to
+       208.236 um). The islands keep clear of the 20% rows under the pairs,
+       which ended at the band's top, and the strip reaches the north edge.
+     - defect
+     - The 20% rows under every pair run up to the north edge
+       (``flow/slices_compact.tcl``). Release 1.4 has the same fault
+       (``spare_solver_9`` over a pair at x = 224.2 um); it is released and
+       left as it is.
+     - L87, every island 0.85 um or more from a strap
+   * - C2
+     - The specification fixes the outline at RTL freeze from 56% starting
+       utilization; release 1.5 starts at 62.6% (62.1% by release 1.0's
+       measure) and reaches 64% placed at global placement.
+     - deviation
+     - The release is asked for on a die of at most 31,500 um2, which no
+       outline at 56% gives. The floorplan chapter says so, and the
+       floorplan and target checks hold 1.5 to its own outline's 62.6%.
+       The die-area limit of the locked limits is met.
+     - floorplan check, own target check (L87)
+   * - C3
+     - The accumulator channel held one M7 strap group and two M5 pairs, so
+       at 14 um it had 866 tracks for 790 nets (9% free), not the 12% that
+       the plan gave. The history count of 1,364 nets was read on a routed
+       database, where repair had split the write bus; the netlist has
+       1,316.
+     - risk, document
+     - Channel 14.5 um (902 tracks, 12% free), taken from the solver's
+       strip; counts from the floorplan database, with the straps.
+     - L86, L87 global route, no overflow in the channels
+   * - C4
+     - ``scan_in[1]`` and ``scan_out[7]`` stood under M5 straps, which
+       their wires meet 1.6 um into the die.
+     - risk
+     - A south pin within 0.2 um of a pair moves east until it is 0.2 um
+       clear. With the grid's final phase no pin is that close.
+     - L87 pin positions
+   * - C5
+     - The third tap read column ended 0.756 um from the first operand
+       column, below the 1.08 um gap, and the tightest horizontal gcells of
+       the band were there.
+     - risk
+     - Tap read columns that would come within two gaps of the operand
+       block are centred on the mouth (first column at 94.86 um).
+     - L86, L87
+   * - C6
+     - With pairs every 10.8 um from the old phase, the pairs at 78.3 and
+       110.7 um, beside which L83 overflowed, stay.
+     - risk
+     - Both phases were routed (L85, L86); the one with the first strap
+       5.7 um into the core left 2 edges over, none beside a pair, and was
+       taken.
+     - L85, L86
+   * - C7
+     - The drop table took the rails midway between feeds, but the rails
+       run 6.5 um east of the last pair with one feed: 0.78 mV at their
+       end, 5.2 mV (0.74%) in all.
+     - document
+     - Table corrected.
+     - L87 IR drop
+   * - C8
+     - Figures of the chapter against the database: the back-to-back gap is
+       0.446 um, not 0.432; the columns stand a little east of their aims
+       where they clear a pair; 526 rows give 31,666 um2; an island has
+       3.8 um beside it between pairs.
+     - document
+     - Corrected.
+     - none needed
+
+The review could not check routing after the tree and repair, the
+multipliers' timing after repair (on the unrepaired placement of L84 it read
+-33 ps) or the drop with real power; L87's sign-off covers all three.

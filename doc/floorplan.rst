@@ -868,3 +868,338 @@ repair, and with them the placement, and the overflow came back to nine
 edges with the islands where they were. The global router's extra
 iterations stop at nine after ten rounds, with 30 or 100 allowed. The
 records are in runs/l78_spares.rst.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 on a smaller die. The chip carries 16 banks, so
+a tenth of the block's area is worth more than its spare slack or power. The
+RTL, netlist, bench, register map and spare islands are release 1.4's, and
+the block is placed and routed afresh at 943 ps with release 1.4's settings
+(``flow/config_compact.mk`` includes ``flow/config_spares.mk``). What changes
+is the outline, the macro arrangement, the channels, the density areas, the
+M5 straps and the places of the pins.
+
+Outline of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die may take at most 31,500 um2, 10% below release 1.0's 35,039 um2, and
+stays 3:2 on release 1.0's margins and grids. ``flow/outline_compact.tcl``
+takes the largest such die and reports the starting utilization that it
+gives to release 1.4's netlist (``make compact-outline`` writes
+``flow/outline_compact.mk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - standard cells of release 1.4's netlist, every flop as its scan twin
+     - 5,444.8 um2
+   * - spare cells, 40 islands of 24 as in release 1.4
+     - 137.1 um2
+   * - macros
+     - 13,214.9 um2
+   * - core height, the most rows (in pairs) for which the 3:2 die stays
+       within 31,500 um2
+     - 524 rows, 141.480 um
+   * - core width, 1.5 x the height on the 0.054 um site
+     - 212.220 um (3,930 sites)
+   * - top and bottom margin, as release 1.0
+     - 1.620 um
+   * - side margin, nearest 0.108 um multiple to (1.5 x 144.720 - 212.220) / 2
+     - 23 x 0.108 = 2.484 um
+   * - die
+     - 217.188 x 144.720 um (1.5008:1), 31,431.4 um2
+   * - starting utilization, cells, spares and macros over the core
+     - (5,444.8 + 137.1 + 13,214.9) / 30,025.1 = 62.6%
+   * - the same without the spares, as release 1.0 measures it
+     - 62.1%
+
+With 526 rows the die would take 31,666 um2. The core is 8.1 um lower than
+release 1.4's and 11.9 um narrower.
+
+The specification fixes the outline at RTL freeze from 56% starting
+utilization, and releases 1.0 to 1.4 keep that outline. Release 1.5 takes a
+new outline for area alone, so its starting utilization is higher by
+design. The floorplan check and the project's own target check hold it to
+the 62.6% of its outline file instead of 56%.
+
+Macros of release 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+The seven macros still stand along the north edge, since the lanes need the
+whole width of the south band to run from the residual pins on the west edge
+to the command pins on the east edge. At the new width, release 1.4's row of
+macros and channels (2.6 to 212.3 um) would leave no room east of
+``u_acc_hi``, so the row is rebuilt from the data flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - lower left (um)
+     - upper right (um)
+     - pins face
+   * - ``u_hist_a0``
+     - MY
+     - 2.484, 96.288
+     - 35.734, 143.088
+     - east, history channel
+   * - ``u_hist_b0``
+     - MY
+     - 2.484, 49.008
+     - 35.734, 95.808
+     - east, history channel
+   * - ``u_hist_a1``
+     - R0
+     - 59.724, 96.288
+     - 92.974, 143.088
+     - west, history channel
+   * - ``u_hist_b1``
+     - R0
+     - 59.724, 49.008
+     - 92.974, 95.808
+     - west, history channel
+   * - ``u_taps``
+     - R0
+     - 102.978, 59.088
+     - 136.228, 143.088
+     - west, tap channel
+   * - ``u_acc_lo``
+     - MY
+     - 136.674, 59.088
+     - 169.924, 143.088
+     - east, accumulator channel
+   * - ``u_acc_hi``
+     - R0
+     - 184.410, 59.088
+     - 201.130, 143.088
+     - west, accumulator channel
+
+The history block keeps release 1.0's form in the north-west corner. The
+residuals enter on the west edge and are written into it, and its channel
+opens right above the history read columns of both lanes, so the 256-bit
+read reaches the read registers of either lane in the same few microns
+before it runs east to the operand registers.
+
+The tap macro stays east of the history block with its pins to the west. Its
+channel opens above the tap read columns and 7 um from the operand columns
+at its west edge, so the 180-bit tap read reaches the ten multipliers, which
+sit east of the operand columns under the macro, with the shortest run of
+any read.
+
+The accumulator macros now face each other. ``u_acc_lo`` is mirrored and
+stands back to back with the tap macro, 0.45 um away (no pins on either
+back), and ``u_acc_hi`` faces it across one channel. The statistics unit's
+read, add and write of a mode's seven accumulators (256 + 128 bits) leave
+through one mouth right above the unit, where release 1.4 used two channels
+(10 and 8 um) for them. Those 18 um become one 14.5 um channel and the gap,
+and the history and tap channels give up 6 and 2 um. That leaves a
+13.57 um strip east of ``u_acc_hi`` (release 1.4: 14.4 um), which the
+solver's logic fills as before.
+
+Pin channels of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel must carry every signal that crosses its mouth. We count the
+distinct nets on the macros' pins in the floorplan of release 1.4's netlist
+and give each one vertical track at the mouth. M3, M5 and M7 give 27.8, 20.8
+and 15.6 tracks per um (pitches 36, 48 and 64 nm), less the straps that
+stand in the channel. M5 and M7 over the macros, which block only M1 to M4,
+take what does not fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - signals across the mouth
+     - width (release 1.4)
+     - vertical tracks, less the straps
+     - free
+   * - history
+     - 1,316 (256 write data shared by the four macros, 4 x 256 read data,
+       36 address, enable and clock)
+     - 24 um (30 um)
+     - 1,512
+     - 13%
+   * - tap
+     - 523
+     - 10 um (12 um)
+     - 631
+     - 17%
+   * - accumulator, both macros
+     - 790 (523 + 267, no net shared)
+     - 14.5 um (10 + 8 um)
+     - 902 (one M7 strap group and two M5 pairs in it)
+     - 12%
+
+The first plan gave the accumulator channel 14 um, which left 9% of its
+tracks free once the M7 strap group in it was counted, so it took 0.5 um of
+the solver's strip. A soft blockage covers each channel over the height of
+its macros, and the rows 2 um around every macro are cut, as in release 1.0.
+
+South band and density areas of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The band below the history block runs from 1.62 to 47.02 um, 168 rows,
+against 198 in release 1.4. Lane 0 takes rows 0 to 83 (1.62 to 24.30 um) and
+lane 1 rows 84 to 167 (24.30 to 46.98 um). East of the history block the
+band grows to 57.09 um under the other macros. The slice script is release
+1.0's and takes its columns from the macros: with 84 rows a lane and one
+register on every other row, a column holds 42 registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers a lane
+     - columns a lane (1.4)
+     - x of the first column (um)
+   * - read, history
+     - 128
+     - 4 (3)
+     - 42.87, centred on the history channel's mouth
+   * - read, taps
+     - 90
+     - 3 (2)
+     - 94.86, centred on the tap channel's mouth
+   * - operand
+     - 170
+     - 5 (4)
+     - 104.98, at the tap macro's west edge
+   * - product
+     - 170
+     - 5 (4)
+     - 154.35, after 45% of the band east of the operand
+   * - tap-sum
+     - 22
+     - 1
+     - 187.27, after 75% of it
+   * - output
+     - 16
+     - 1
+     - 211.27, at the east edge
+
+These are the columns' aims; a column that would stand within 0.2 um of a
+strap pair moves east until it clears it. Release 1.0 puts the tap read
+columns in the east half of the mouth. With three columns there, the last
+one ended 0.76 um from the first operand column, so where the tap read
+columns would come within two column gaps (2.16 um) of the operand block the
+slice script centres them on the mouth instead. That rule leaves releases
+1.0 to 1.4, with two columns, as they were.
+
+The density areas follow release 1.0's rules on the new macros: 40% for
+16 um under the history mouth and 10 um either side of it (25.73 to 69.72 um),
+40% from 30 um east of the history channel to the tap macro's west edge
+(89.72 to 104.98 um) over the band, 50% in the 4 um west of that, 30% over
+each lane's operand block, 50% in the 4 um east of it, 40% between lane 1's
+operand block and the tap macro, and 20% in the rows under every M5 strap
+pair. The last also covers the strip east of ``u_acc_hi`` up to the north
+edge (``flow/slices_compact.tcl``), where release 1.4 had rows under the
+straps at full density.
+
+Power grid of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rails reach the M5 straps through a via stack in every row, and each
+stack takes M2 to M4 tracks of its row across the pair's column. In releases
+1.3 and 1.4 the overflow of global routing sat on these columns in the
+lanes' rows (x = 83.8 um in lane 1), and on the first layout of the compact
+die it did again: 18 tracks on 18 edges, at x = 78.4, 105.4 and 110.8 um in
+the rows where lane 0's block of columns meets lane 1's, all on strap
+columns. The M5 pairs therefore stand 10.8 um apart instead of 5.4 um, which
+gives the band's horizontal wires back the tracks of every other stack. The
+slice columns need to step round a pair half as often, and a spare island
+stands between two pairs with 3.8 um to spare on either side.
+
+The pairs at 10.8 um can take either phase of the old ones. With the first
+strap 0.3 um into the core, the pairs at 78.3 and 110.7 um stay, and global
+routing left one overflowing edge 0.6 um east of the first. With it 5.7 um
+in, those two go, the one at 105.4 um stays, and no overflowing edge is on
+or beside a pair, so the grid takes 5.7 um (runs/l83_compact_outline.rst).
+``u_acc_hi`` then lies under one pair, which reaches its supply bars with
+the macro grid's vias as on the other macros. Everything else of the grid is
+release 1.0's, and the supply pins are the M9 straps, as in release 1.1.
+
+The drop of the wider M5 pitch, by release 1.0's method and current density
+(60 mW on 0.035 mm2, far above release 1.4's 23.1 mW), is taken midway
+between two feeds, except for the rails east of the last pair, which run
+6.5 um to the core's edge with one feed and take the drop at their end,
+``J p R L^2 / 2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - drop (mV), pairs every 5.4 um
+     - drop (mV), pairs every 10.8 um
+   * - M1 and M2 rails, midway
+     - 0.13
+     - 0.54
+   * - M1 and M2 rails, east of the last pair (6.5 um)
+     -
+     - 0.78
+   * - M5
+     - 0.19
+     - 0.37
+   * - M6, M7 and M8, as release 1.0
+     - 4.06
+     - 4.06
+   * - total, worst place
+     - 4.4 (0.63%)
+     - 5.2 (0.74%)
+
+Pins of release 1.5
+~~~~~~~~~~~~~~~~~~~
+
+The pins keep their edges, layers and order, and ``flow/pins.tcl`` derives
+their places from the new lanes and edges by release 1.0's rules. Bit ``i``
+of ``res_data`` and ``cmd_data`` is on row ``floor((i + 0.5) x 84 / 16)`` of
+its lane, the south pins stand at the same fractions of the core width, and
+the supply pins are the M9 straps. A south pin's M5 wire runs north into
+the core and meets a pair's straps 1.6 um into the die if it stands under
+one. With the first strap 0.3 um into the core, four south pins
+(``scan_in[1]``, ``scan_in[6]``, ``scan_out[3]``, ``scan_out[7]``) would
+stand within 0.2 um of a pair, so the pin script moves any south pin that
+close east until it is 0.2 um clear (``SOUTH_PINS_CLEAR_OF_STRAPS``). With
+the phase that the grid takes, no pin comes that close and none moves. The
+sign-off configuration holds the ports and their order to release 1.4's
+final DEF.
+
+Spares of release 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+The islands are release 1.4's by region, kind and count: the flow places 9
+for the lanes, 6 for the history path, 8 for the statistics unit, 12 for the
+solver, 4 for control and 1 for the ring node (``SPARE_ISLANDS`` in the
+settings), each at the centre of a cluster of its region's registers by
+release 1.4's rules, so none stands on a slice column, in a channel or
+keep-out, or within 0.7 um of a strap column.
+
+Layout results of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. figure:: layout_compact.png
+   :scale: 55 %
+
+   Release 1.5's final layout (L87), spare islands green, generated from the
+   final DEF by ``make compact-layout-picture``.
+
+.. figure:: layout_spares.png
+   :scale: 55 %
+
+   Release 1.4's final layout (L78) at the same scale.
+
+The block has 45,643 placed cells at a design area of 19,542 um2, 65.1% of
+the core (release 1.4: 44,028 cells, 58.0%), and 20.6% of them are SLVT
+(L87). Global routing ends 2 tracks over on 2 gcell edges, both in the lane 1
+multipliers east of the operand block and neither on a strap column
+(release 1.4: 9 on 9, five on one strap column), and detailed routing closes
+with no marker. Sign-off reads +59.7 ps of setup at SS and +21.9 ps of hold
+at FF, 23.12 mW on the workload and a static drop of 1.17% on VDD. The drop
+is three times release 1.4's, worst at the SRAM clock tap buffers beside the
+tree's root, where the rails are now fed every 10.8 um. The runs of the
+outline, with their pictures and the table against release 1.4, are in
+runs/l83_compact_outline.rst.

@@ -832,6 +832,120 @@ the metal and via masks of the block do. The metal-only trial changed the
 reset value of ``LOADING`` with four spares of one island and eight rerouted
 nets (L79); it is not a release.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's function, RTL, register map and spare islands
+on a smaller die: 217.188 x 144.720 um (31,431 um2, 3:2) against 229.284 x
+152.820 um, placed and routed afresh (run L87). The chip places it in a slot
+of its own. Sign-off of L87 reads +59.7 ps of setup slack at SS in ``func``
+and +21.9 ps of hold slack at FF.
+
+``make views`` writes the 1.5 views under build/compact/views and checks
+them as 1.0's are, and on L87 the check passes. The LEF is new, so it is
+compared with no other part's; ``make compact-views-check-faults`` fails,
+as it must, on each of 13 damaged copies (the pin-order fault needs a
+reference LEF and is not run).
+
+.. list-table:: What changes for the chip in release 1.5 (L87)
+   :header-rows: 1
+
+   * - view or figure
+     - change
+   * - outline
+     - 217.188 x 144.720 um, origin at the lower left as before. The macros
+       still stand along the north edge, which has no pins.
+   * - pins
+     - the same ports on the same edges and layers, in the same order on
+       each edge. Their places follow release 1.0's rules on the new
+       edges: ``res_data`` and ``cmd_data`` bit ``i`` on row
+       ``floor((i + 0.5) x 84 / 16)`` of its lane (lane 0 from 1.62 um,
+       lane 1 from 24.30 um), the south pins at the same fractions of the
+       core width. The LEF gives every position.
+   * - supply pins
+     - the M9 straps of the new grid, 1.6 um wide, ten for each of ``VDD``
+       and ``VSS`` (release 1.1: eleven), over the whole core height
+   * - GDS, netlist, SPEF
+     - placed and routed afresh, 45,643 placed cells, 20.6% of them SLVT.
+       The spares keep release 1.4's names by region, kind and count; their
+       places are new. An ECO made on release 1.4's layout does not carry
+       over.
+   * - Liberty
+     - same pins and arcs at SS, TT and FF, with the clock insertion about
+       17 ps earlier at SS than release 1.4's (table below)
+   * - power and drop
+     - 23.12 mW at TT on the workload (1.4: 23.13 mW). Static drop 1.17% on
+       VDD and 0.79% on VSS (1.4: 0.37%), which leaves the chip's grid
+       0.83% of the 2% budget above the block.
+   * - scan chains
+     - 895, 895, 895, 894, 895, 895 and 894 flops on ``clk`` and 157 on
+       ``ring_clk``, as release 1.4. ``scan_out[0]``, ``[1]``, ``[2]``,
+       ``[4]``, ``[5]`` and ``[7]`` give inverted data. The chain
+       description view gives the new order.
+   * - software
+     - none: the register map is release 1.3's
+
+.. list-table:: Timing model arcs of release 1.4 (L78) and release 1.5 (L87),
+   in ps
+   :header-rows: 1
+
+   * - arc
+     - 1.4 SS
+     - 1.5 SS
+     - 1.4 FF
+     - 1.5 FF
+   * - ``clk`` insertion, late (``max_clock_tree_path``)
+     - 209.6
+     - 192.6
+     - 135.2
+     - 126.9
+   * - ``clk`` insertion, early (``min_clock_tree_path``)
+     - 140.8
+     - 130.1
+     - 90.6
+     - 83.0
+   * - ``clk`` minimum period
+     - 888.1
+     - 897.7
+     - 525.9
+     - 548.4
+   * - ``cmd_data[0]`` clock-to-output
+     - 352.8
+     - 334.4
+     - 204.9
+     - 194.2
+   * - ``cmd_data`` clock-to-output, worst bit
+     - 377.3 (bit 21)
+     - 375.8 (bit 25)
+     - 213.2 (bit 14)
+     - 210.2 (bit 25)
+   * - ``res_data`` setup, worst bit
+     - -49.1 (bit 18)
+     - -11.0 (bit 26)
+     - -45.5 (bit 18)
+     - -25.1 (bit 26)
+   * - ``res_data`` hold, worst bit
+     - 124.6 (bit 10)
+     - 89.0 (bit 20)
+     - 92.2 (bit 5)
+     - 71.5 (bit 11)
+   * - ``scan_out[0]`` to ``scan_out[6]`` clock-to-output, worst
+     - 346.0 (``scan_out[6]``)
+     - 346.2 (``scan_out[1]``)
+     - 204.2 (``scan_out[2]``)
+     - 198.4 (``scan_out[1]``)
+   * - ``scan_out[7]`` clock-to-output, from ``ring_clk``
+     - 159.5
+     - 177.4
+     - 90.4
+     - 101.2
+
+The budgets count from the mean clock arrival, 193.0 ps at SS and 121.1 ps
+at FF in sign-off, so the ports meet the same budgets as before. What does
+not change: the ports, their edges, layers and order, the port budgets, the
+register map, the scan chains' number and clocks, and the 2 um that the
+chip's cells keep from the block's edge.
+
 Known limits
 ------------
 

@@ -6,8 +6,9 @@ supply pins. Release 1.0 is the block as specified. Release 1.1 adds the
 command clamp as an ECO on 1.0's final layout, release 1.2 is 1.1's function
 placed and routed afresh at an 869 ps clock, release 1.3 is 1.1's function
 with each SRAM clocked through a gate of its own, placed and routed afresh at
-943 ps, and release 1.4 is release 1.3 with spare cells in its base layers. The run table and the records of the runs that decided something are
-in runs/.
+943 ps, and release 1.4 is release 1.3 with spare cells in its base layers.
+The run table and the records of the runs that decided something are in
+runs/.
 
 RTL freeze
 ----------
@@ -25,16 +26,25 @@ Release 1.0 is commit ee19399 (tag ``v1.0``), and it is signed off. ``make
 signoff SIGNOFF_ARGS=--release`` in a clean clone of that commit, with an
 empty build folder (run L66, 16 minutes 44 seconds), gave ``SIGNOFF PASS``
 with the release bars (29 checks passed, five not applicable, no pending
-item), and the project's own sign-off scripts passed 24 of 24 items. Its
-layout is that of run L65, whose figures the table gives, since the final DEF
-is equal byte for byte. The commits after ee19399 change records and
-documents only.
+item), and the project's own sign-off scripts (``make own-signoff``) passed 24
+of 24 items. Its layout is that of run L65, whose figures the table gives,
+since the final DEF is equal byte for byte. The commits after ee19399 change
+records and documents only.
 
-``make views`` on the final database gives the hand-off views, each checked
+``make final`` builds release 1.0 from synthesis to GDS. ``make views`` on the
+final database gives the hand-off views under build/views, each checked
 against the final DEF and netlist: GDS, LEF with the supply pins, Liberty at
 SS, TT and FF, the scan-inserted netlist, SPEF, SDC for the ``func`` and
 ``shift`` modes and the scan chain description. The slice placement script
-and its placement check go with them (integration).
+and its placement check go with them (integration). ``make views`` builds the
+views of the later releases too.
+
+In CI, ``make test`` runs the model's self-tests, checks that the committed
+test cases are up to date, runs sign-off's lock, design, bench, coverage and
+mutant checks, takes the design from synthesis through global placement with
+the floorplan and CI checks, proves the placed netlist equal to the RTL and
+runs the early sign-off on the placed design. The later releases add their
+own CI targets to it, given in their sections.
 
 .. image:: layout.png
    :width: 480
@@ -42,7 +52,9 @@ and its placement check go with them (integration).
 The closure of L24 to L65 made the die 3:2 around the frozen core. The hold
 repair on the scan shift paths uses one delay cell a link where one is needed
 (4,215 hold cells against 5,761), setup and hold margins are above L22's, and
-nineteen DRC draws checked 237 windows.
+nineteen DRC draws checked 237 windows. At commit 815a5c0, sign-off's bench,
+coverage and mutant checks gave 11 passing runs, 98.6% line and 97.7% branch
+coverage, and 30 of 30 mutants and 19 of 20 control mutants caught.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +121,9 @@ Open in release 1.0:
   columns in the upper band and at the corners of the history mouth, where
   the traffic between the macros runs. Every edge keeps free tracks and the
   detailed router ends with no marker, but the aim of no overflow before
-  detailed routing is not met. At the platform's 25% reserve the placement is
-  115 tracks over on 113 edges (record of L24 to L65).
+  detailed routing is not met. At the platform's 25% reserve (``make
+  congestion-margin``) the placement is 115 tracks over on 113 edges (record
+  of L24 to L65).
 * The kit's DRC deck for ASAP7 checks a sample of the die in each run, 74 of
   368 windows of 10 um, drawn mostly where the cells are. Nineteen draws on
   L65 reached 237 windows with no marker. The other 131, over the SRAMs and
@@ -157,7 +170,7 @@ The picture marks the cells that the ECO added.
      - 0; none removed or resized (L67)
    * - ports, pins, pin order, outline, placement of 1.0
      - unchanged
-     - frozen check passes (L67)
+     - frozen check passes, LEF equal to 1.0's (L67)
    * - setup and hold, every corner and mode
      - no loss against +50.6 ps and +18.2 ps
      - +50.6 ps and +18.3 ps, the same paths as 1.0's (L67)
@@ -194,6 +207,13 @@ goshawk_mfb: 29 passed`` and ``SIGNOFF PASS goshawk_mfb-clamp: 30 passed``
 with the release bars, no pending item, and 24 of 24 own items for each. Its
 DEFs are equal to L67's. The commits after e477dd7 change records and the
 README only.
+
+The ECO's hand-off views are under build/eco/views. ``make eco-congestion``,
+``make eco-paths`` and ``eco/drc_windows.py`` give the figures of the run
+record. In CI, ``make eco-ci`` applies the ECO's patches,
+runs the patched model's self-tests, checks the patched cases against 1.0's,
+runs the same sign-off groups on the ECO's configuration, builds 1.0 to GDS
+and the ECO on it, and proves the ECO's final netlist equal to the patched RTL.
 
 Open in release 1.1, besides what 1.0 leaves open:
 
@@ -275,6 +295,14 @@ The paths that 869 ps made short were the multipliers' carry ripples (the
 solver's 32-bit product, the statistics and lane products), with their
 operands beside them. Timing repair closed them with Vt and sizing alone, so
 no floorplan, clock-tree or RTL change was needed (L69).
+
+The bench, coverage and mutant figures are 1.1's: 12 runs pass, coverage is
+98.7% of lines and 97.8% of branches, and 29 of 30 mutants and 19 of 20
+control mutants are caught (L69). In CI, ``make grade-ci`` checks the
+configuration against 1.0's, takes the release through global placement with
+the floorplan and CI checks, proves its placed netlist equal to the patched
+RTL and runs its early sign-off. ``grade/drc_draws.py`` lists the DRC windows
+that a series of draws reached.
 
 Release 1.2 is commit b28d8d8 (tag ``v1.2``), and it is signed off at its 869
 ps target. ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of that
@@ -387,6 +415,10 @@ The picture marks the SRAM clock gates in green.
      - 12 runs, 98.7% / 97.8% (L67)
      - 12 runs with ``sram_gate`` after ``core_reset``, 98.7% / 97.8% (L76)
 
+Read again on sign-off's extraction in L78, the SRAM gate enables of 1.3 have
+a setup slack of +142.0 ps at SS and a hold slack of +146.5 ps at FF (Release
+1.4 below).
+
 Data comes out of ``scan_out[0]``, ``scan_out[2]``, ``scan_out[4]`` and
 ``scan_out[7]`` inverted (integration, Release 1.3). The saving follows the
 SRAMs' share of enabled cycles, which is the workload's.
@@ -397,7 +429,8 @@ gave ``SIGNOFF PASS goshawk_mfb-lowpower: 29 passed`` and wrote the
 release's row into runs/signoff.csv. The tests add the ``sram_gate`` run and
 an SRAM checker that compares every gated macro with an ungated copy
 (verification, Release 1.3), and the design review of the change is in the
-design review document (R1 to R16).
+design review document (R1 to R16). In CI, ``make lowpower-ci`` does for 1.3
+what ``make grade-ci`` does for 1.2.
 
 The release commit is ab2c25c, tag ``v1.3``. A fresh clone of it beside the
 locked limits, with an empty build folder, ran ``make signoff
@@ -416,10 +449,12 @@ the SRAM views:
   their aim (``u_hist_a0``), four of the seven late, since the trunks run up
   to 200 um from the tree's root near the south edge. The tree step prints a
   missed aim and does not stop (R4).
-* DRC checked 215 of 368 windows in 9 draws (L76); 153 are unchecked.
+* DRC checked 215 of 368 windows in 9 draws (L76); 153 are unchecked, most
+  of them over the SRAMs and in the top margin.
 * 1.3's RTL is proved equal to 1.1's wrapper by wrapper and at the top with
-  the wrappers as boxes; the flat proof of the whole gave no answer in an
-  hour (verification, Equivalence with release 1.1).
+  the wrappers as boxes (``make lowpower-rtl-equivalence``); the flat proof
+  of the whole gave no answer in an hour (verification, Equivalence with
+  release 1.1).
 * The SRAM checker runs on the RTL alone. A scan shift clocks every macro and
   may write any word, as in 1.1; no gate-level shift with the macros'
   contents watched was run, and no ATPG or memory test exists to find a
@@ -509,7 +544,8 @@ that keeps 1.1's ports, pins, pin order and outline, and a goal of at most
      - the same (L80)
 
 The SRAM gate figures of both releases are read by ``spares/report_paths.tcl``
-on sign-off's extraction. L74's record gave +170.7 / +384.2 / +502.2 ps of
+on sign-off's extraction (``make spares-paths``, which gives the slack of the
+``LOADING`` registers too). L74's record gave +170.7 / +384.2 / +502.2 ps of
 setup for 1.3 from a script that is not in the repository (run L78).
 
 Data comes out of ``scan_out[0]``, ``[1]``, ``[2]``, ``[4]``, ``[5]`` and
@@ -517,6 +553,13 @@ Data comes out of ``scan_out[0]``, ``[1]``, ``[2]``, ``[4]``, ``[5]`` and
 free-running clock and load 0 at every edge. A first layout with them
 behind held clock gates failed sign-off's constrained-endpoints and
 equivalence checks (L78).
+
+The latency and frame time of 1.3 and 1.4 are sign-off's bench figures
+``bench_latency_cycles`` and ``bench_frame_cycles`` of L76 and L80 in
+runs/signoff.csv. ``make spares-final`` builds the release in build/spares,
+and ``make spares-check`` checks its spare cells. In CI, ``make spares-ci``
+does what ``make lowpower-ci`` does with the spare islands, and checks the
+spares on the placed database and on seven damaged copies of it.
 
 The metal-only trial
 --------------------
@@ -527,6 +570,14 @@ run L79). Four spares of the control island beside ``u_cmd`` (two inverters,
 two NORs) and eight rerouted nets do it, and ``make metaltrial-signoff``
 gave ``SIGNOFF PASS goshawk_mfb-metaltrial: 29 passed``, with the base
 layers frozen and 0 cells added, removed, resized and moved.
+
+``make metaltrial-final`` builds the trial on release 1.4's database in
+build/metaltrial, and ``make metaltrial-signoff`` signs it off. Up to
+release 1.4 ``make signoff`` left the trial out; from release 1.5 on it
+signs the trial off after release 1.4, since the trial is an ECO with a
+configuration of its own. In CI, ``make metaltrial-ci`` checks the
+trial's configuration, patched model and cases, and runs its bench on the
+trial's RTL and, where it must fail, on release 1.3's.
 
 .. figure:: layout_metaltrial.png
    :width: 480
@@ -573,3 +624,127 @@ Open in release 1.4, besides the items of 1.3:
 * The metal-only stage has been tried on one change of four gates. Its
   detailed routing may move neighbouring wires, so "metal only" holds for the
   masks of the base layers, not for every metal layer's unchanged wires.
+* Island ``spare_solver_9`` stands over an M5 strap pair in the strip east
+  of ``u_acc_hi`` (x 221.8 to 224.6 um, pair at 224.2 um), against the
+  plan's 0.7 um, since the thin rows that keep islands off the pairs end at
+  the band's top; ``spare_solver_11`` is 0.56 um from a pair. The release
+  is left as it is, and release 1.5 carries the rows to the north edge
+  (design review C1).
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 on a die 10% smaller: release 1.3's RTL, cases,
+bench and register map and release 1.4's spare islands by region, kind and
+count, placed and routed afresh at 943 ps on a 3:2 die of 217.188 x
+144.720 um (31,431 um2) with a new macro arrangement, channels and grid
+(floorplan, Release 1.5). Its floorplan was reviewed before its release
+layout (design review, Release 1.5). Its sign-off configuration is
+``goshawk_mfb-compact``: the locked limits, a frozen table that keeps
+release 1.4's ports and pin order, and goals of at most 31,500 um2 of die
+and 28.0 mW. The layout is L87, signed off and recorded in the same run.
+
+.. list-table:: Release 1.5 against its targets (L87)
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - 1.4 (L78)
+     - 1.5
+   * - die
+     - 31,500 um2 at most, 3:2 within 0.5%
+     - 229.284 x 152.820 um, 35,039 um2
+     - 217.188 x 144.720 um, 31,431 um2, 1.5007:1
+   * - starting utilization (release 1.0's measure, with the spares)
+     - derived from the die
+     - 55.7% (56.1%)
+     - 62.1% (62.6%)
+   * - placed utilization, cells and macros over the core
+     -
+     - 58.0%
+     - 65.1%
+   * - power on the workload at TT
+     - 28.0 mW at most
+     - 23.131 mW
+     - 23.119 mW
+   * - setup slack, ``func``, at SS / TT / FF
+     - 0 ps
+     - +66.6 / +304.4 / +355.0 ps
+     - +59.7 / +293.6 / +402.0 ps
+   * - hold slack, at FF / TT / SS
+     - 0 ps
+     - +16.7 / +27.5 / +44.6 ps
+     - +21.9 / +31.6 / +49.3 ps
+   * - SRAM gate enables, setup at SS / TT / FF (``make spares-paths``)
+     - 0 ps
+     - +145.5 / +353.9 / +465.2 ps
+     - +130.2 / +342.1 / +454.1 ps
+   * - SRAM gate enables, hold at FF / TT / SS
+     - 0 ps
+     - +154.1 / +203.8 / +292.5 ps
+     - +169.4 / +229.5 / +321.9 ps
+   * - static IR drop, VDD / VSS
+     - 2%
+     - 0.373% / 0.36%
+     - 1.171% / 0.788%
+   * - SLVT share of cells
+     - 35% at most
+     - 15.3%
+     - 20.6%, 9,393 of 45,643 placed cells
+   * - global routing overflow, flow's own route
+     - none (aim)
+     - 9 tracks on 9 edges
+     - 2 tracks on 2 edges, each with free tracks
+   * - detailed routing markers
+     - 0
+     - 0
+     - 0
+   * - DRC
+     - 0 judged markers
+     - 197 of 368 windows in 7 draws (L80)
+     - 66 of 330 windows, sign-off's default draw only, 0 judged markers
+       (L87)
+   * - ports and pin order
+     - release 1.4's
+     - frozen check passes
+     - frozen check passes, LEF new
+   * - scan chains, ``clk`` and ``ring_clk``
+     - within 10%
+     - 894 to 895, 157
+     - 895, 895, 895, 894, 895, 895 and 894, 157
+   * - spares
+     - release 1.4's by region, kind and count
+     - 960 in 40 islands
+     - the same, none on a slice column, in a channel or keep-out, or
+       within 0.85 um of an M5 strap
+   * - latency and frame time, bench, coverage, mutants
+     - as release 1.4
+     - 8 and 128; 12 runs, 98.66% / 97.76%, 29 of 30 and 19 of 20
+     - the same (L87)
+
+``make compact-final`` builds the release in build/compact, ``make
+compact-outline`` derives its outline from release 1.4's netlist, ``make
+compact-layout-picture`` draws it and ``make compact-floorplan-picture``
+draws any stage with a congestion report. In CI, ``make compact-ci`` checks
+its configuration, takes it through global placement with the floorplan,
+CI and spare checks, proves the placed netlist equal to release 1.3's RTL
+and runs its early sign-off.
+
+Open in release 1.5, besides the items of 1.3 and 1.4 on the RTL, bench and
+SRAM gates:
+
+* The static drop is 1.17% on VDD, the highest of any release (1.4: 0.37%),
+  worst at the SRAM clock tap buffers beside the tree's root, where the
+  rails are fed every 10.8 um. The chip's grid has 0.83% left above the
+  block.
+* The starting utilization of 62.6% departs from the specification's
+  outline rule of 56% at RTL freeze; the release asks for the die
+  (design review C2).
+* Global routing ends 2 tracks over on 2 edges, in lane 1's multipliers
+  east of the operand block, which every layout of the outline shows as its
+  tightest area. The aim of none is not met.
+* DRC was run on sign-off's default draw alone: 66 of the die's 330 windows.
+* The metal-only flow has not been tried on release 1.5. Its LEF is new, so
+  the chip needs a slot of its own for it.
+* The ECO's hold margin of 20 ps is release 1.5's alone; its sign-off read
+  8 ps less hold than the flow's extraction on L84.

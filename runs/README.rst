@@ -923,6 +923,59 @@ the tracks over the capacity for each draw, and setup and hold are draw 1's.
      - 0
      - 19,589
      - 44,028
+   * - L83
+     - release 1.5: release 1.4's netlist on the compact die (217.188 x
+       144.720 um), new macro arrangement, release 1.4's grid
+       (`l83_compact_outline.rst`)
+     - global route
+     - +37.3
+     - 0
+     - +20.0
+     - 18 on 18
+     - -
+     - 19,588
+     - -
+   * - L84
+     - L83 with M5 pairs every 10.8 um, first strap 0.3 um into the core
+     - GDS, whole sign-off (fails only ``record``)
+     - +34.6
+     - 0
+     - +14.2
+     - 2 on 2
+     - 0
+     - 19,505
+     - 44,822
+   * - L85
+     - L84 with the review's fixes (accumulator channel 14.5 um, tap read
+       columns centred, pins clear of pairs, thin rows to the north edge)
+     - global route
+     - +32.5
+     - 0
+     - +20.0
+     - 3 on 3
+     - -
+     - 19,465
+     - 44,247
+   * - L86
+     - L85 with the first strap 5.7 um into the core
+     - global route
+     - +38.0
+     - 0
+     - +20.0
+     - 2 on 2
+     - -
+     - 19,464
+     - 44,288
+   * - L87
+     - L86 with the ECO's hold margin at 20 ps; release 1.5's layout
+     - GDS, whole sign-off recorded
+     - +46.2
+     - 0
+     - +22.9
+     - 2 on 2
+     - 0
+     - 19,542
+     - 45,643
 
 L12 repeats L10 from the floorplan on, at 8 threads, with the tree's options
 moved into the tools' make include: its final DEF is equal to L10's byte for
@@ -933,7 +986,7 @@ cells and 6,243 registers as L2's, its DEF was equal to L12's byte for byte
 and its GDS to L18's shape for shape. L2 to L22 share L2's netlist.
 
 The speed grade's final layout is L69; L71 and L73 rebuilt it with the same
-DEF. Release 1.3's final layout is L74; L76 signed it off and L77 rebuilt it with the same DEF. Release 1.4's final layout is L78; L80 signed it off, and L81 and L82 rebuilt it with the same DEF.
+DEF. Release 1.3's final layout is L74; L76 signed it off and L77 rebuilt it with the same DEF. Release 1.4's final layout is L78; L80 signed it off, and L81 and L82 rebuilt it with the same DEF. Release 1.5's final layout is L87, signed off in the same run.
 
 The final layout is L65; L66 rebuilt it from a clean clone of the release
 commit with the same DEF. Sign-off's own timing of it, on its extraction at all

@@ -44,6 +44,21 @@ goshawk_mfb-clamp,setup_slack_ns,0.050576
 goshawk_mfb-clamp,synth_cells,35509
 goshawk_mfb-clamp,timed_endpoints,28586
 goshawk_mfb-clamp,wire_length_um,583686
+goshawk_mfb-compact,bench_frame_cycles,128
+goshawk_mfb-compact,bench_latency_cycles,8
+goshawk_mfb-compact,cell_area_um2,6326.8
+goshawk_mfb-compact,core_area_um2,30024.9
+goshawk_mfb-compact,die_area_um2,31431.4
+goshawk_mfb-compact,excepted_endpoints,348
+goshawk_mfb-compact,exceptions,12
+goshawk_mfb-compact,hold_slack_ns,0.021889
+goshawk_mfb-compact,max_delays_ns,0.943
+goshawk_mfb-compact,period_ns,0.943
+goshawk_mfb-compact,power_mw,23.1193
+goshawk_mfb-compact,setup_slack_ns,0.059678
+goshawk_mfb-compact,synth_cells,35223
+goshawk_mfb-compact,timed_endpoints,28920
+goshawk_mfb-compact,wire_length_um,599916
 goshawk_mfb-lowpower,bench_frame_cycles,128
 goshawk_mfb-lowpower,bench_latency_cycles,8
 goshawk_mfb-lowpower,cell_area_um2,6085.58
