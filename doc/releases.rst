@@ -748,3 +748,12 @@ SRAM gates:
   the chip needs a slot of its own for it.
 * The ECO's hold margin of 20 ps is release 1.5's alone; its sign-off read
   8 ps less hold than the flow's extraction on L84.
+
+The release commit of 1.5 is 270f660, tag ``v1.5``. A fresh clone of it
+beside the locked limits, with an empty build folder and HOME unset, ran
+``make signoff SIGNOFF_ARGS=--release`` in 101 minutes 30 seconds (L88):
+``SIGNOFF PASS`` for goshawk_mfb (29 passed), goshawk_mfb-clamp,
+goshawk_mfb-1150, goshawk_mfb-lowpower, goshawk_mfb-spares,
+goshawk_mfb-metaltrial and goshawk_mfb-compact (30 passed each), and the
+project's own sign-off 24 of 24 for each. Its seven final DEFs equal the
+working tree's byte for byte.
