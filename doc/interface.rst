@@ -257,7 +257,8 @@ Command word
      - 0
    * - 8
      - ``SWAP``
-     - arm a swap of the tap sets at the next frame start
+     - arm a swap of the tap sets at the next frame start (from release
+       1.6, the next one with ``swap_hold`` at 0)
      - 0
 
 Operations 9 to 15 end with ``ERROR``, as do a segment above 7, a target above
@@ -375,6 +376,13 @@ and ignore writes.
      - 0
      - ``clamp_enable``: clamp every command to plus or minus
        ``COMMAND_LIMIT`` (from release 1.1)
+   * - 0x00
+     - ``CONTROL``
+     - 2
+     - rw
+     - 0
+     - ``swap_hold``: an armed swap waits while the bit is set (from release
+       1.6; before it the bit reads zero and ignores writes)
    * - 0x01
      - ``BATCH_LENGTH``
      - 15:0
@@ -467,7 +475,7 @@ and ignore writes.
    * - 9
      - ``swap_armed``
      - r
-     - a swap waits for the next frame start
+     - a swap waits for the next frame start with ``swap_hold`` at 0
    * - 10
      - ``solver_busy``
      - r
@@ -488,6 +496,8 @@ that the output register loads after the write is executed (specification,
 first cycle of the core's acknowledge of the write has the new setting, and
 a pair held on ``cmd_data`` while ``cmd_valid`` is low keeps the value that
 it left with.
+A new ``swap_hold`` applies to the frame starts after the cycle in which the
+write is executed (specification, `Held swap (release 1.6)`).
 ``LOADING`` is read by the solver at the start of each mode and the default
 taps whenever they are written to a macro.
 
@@ -509,6 +519,11 @@ Where requests meet
      - the pass stops after its current pair, ``stats_overrun`` is set
    * - ring ``RELOAD`` or ``SWAP`` and the solver
      - refused as the result codes say
+   * - a ``swap_hold`` write and a frame start in the same cycle
+     - the frame start sees the old value; the write applies from the next
+       cycle
+   * - a ``SWAP`` or solver arm and the frame start that takes a swap
+     - the new arm is kept for the next frame start
    * - ``ring_update`` while a command is in flight
      - ignored, ``update_ignored`` set
    * - ``ring_capture`` and ``ring_shift`` together

@@ -15,8 +15,10 @@ corner. Release 1.2 is a faster speed grade of release 1.1, the same function
 on the same die and pins, timed at 869 ps (1.15 GHz). Release 1.3 is release
 1.1's function with the clock of each SRAM macro gated by that macro's own
 enable, laid out afresh at 943 ps on release 1.1's die and pins
-(`SRAM clock gates (release 1.3)`_). It holds seven SRAM macros and about 44,000 placed cells (43,836 in
-run L22, with four statistics multipliers). The ports,
+(`SRAM clock gates (release 1.3)`_). The block holds seven SRAM macros and
+about 44,000 placed cells (43,836 in run L22, with four statistics
+multipliers). Release 1.6 adds ``CONTROL.swap_hold`` to release 1.5's layout
+with spare cells and metal alone (`Held swap (release 1.6)`_). The ports,
 registers and ring commands are given in the interface specification
 (doc/interface.rst). This document gives the function, the numbers that
 verification needs, the floorplan and the clocking. The bit-exact reference
@@ -262,8 +264,8 @@ solver and the default reload.
 The lanes read the active set (``STATUS.active_set``). The other set is the
 shadow set. A swap is armed by the solver when it has written all 128 words,
 or by the ring's ``SWAP`` command. The first frame start accepted while a swap
-is armed flips the active set, and that frame uses the new set from its first
-beat. The swap is then disarmed.
+is armed (and, from release 1.6, ``swap_hold`` is 0) flips the active set, and
+that frame uses the new set from its first beat. The swap is then disarmed.
 
 The shadow set has one writer at a time, so that only complete sets become
 active:
@@ -279,6 +281,142 @@ active:
   frame start, so that every solved word lands in one set.
 * A ring ``WRITE_SRAM`` to ``u_taps`` is bring-up access and is not checked
   against these rules. It writes the word that it names.
+
+Held swap (release 1.6)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip carries 16 banks, and each arms its own swap when its solver has
+written pair 127. That moment depends on the bank (when its batch started,
+which of its passes a frame start stopped, which idle cycles its tap writes
+found), so without help the banks change tap sets in different frames.
+``CONTROL.swap_hold`` (bit 2) lets the chip choose one frame for all of them.
+
+While ``swap_hold`` is 1, a frame start does not take an armed swap. The swap
+stays armed and ``STATUS.swap_armed`` stays 1, frame after frame. The first
+frame start accepted with ``swap_hold`` at 0 and a swap armed takes the swap
+as above, and that frame reads the new set from its first beat. The chip
+sets the bit in every bank, waits until every bank reads ``swap_armed``, and
+clears the bit in all of them with one ring update. The bit is read and
+written with the rest of ``CONTROL``, so a write that changes it also writes
+``adapt_enable`` and ``clamp_enable``, and software writes them as they were.
+Its reset value is 0. Release 1.5 ignored bit 2 of a ``CONTROL`` write, so
+software that wrote it as 1 there must write it as 0 from release 1.6, and
+with the bit at 0 the block behaves exactly as release 1.5.
+
+Nothing else about swaps changes. ``SWAP`` arms a swap while the bit is set
+and is refused only while the solver runs. A ``SWAP`` while a swap is armed
+changes nothing and ends ``OK``. ``RELOAD`` is refused while a swap is armed,
+held or not, and runs as before while none is armed. A ``WRITE_SRAM`` to
+``u_taps`` is not checked against the rules. An armed swap cannot be
+withdrawn: it ends only when a frame start takes it or a core reset clears
+it.
+
+An arm that meets the frame start taking a swap is kept for the next frame
+start, as in every release. A ``SWAP`` executed in cycle X arms from cycle
+X + 2, and the solver arms two cycles after its write of pair 127 is
+granted. So a ``SWAP`` executed in the cycle before the frame start
+that releases a held swap arms a second swap, and with ``swap_hold`` at 0 the
+next frame start flips the sets back. The chip sends no ``SWAP`` around a
+release.
+
+**The frame start that sees a write.** A register write takes effect in the
+cycle after the cycle in which the command is executed (interface, Registers).
+A frame start is the cycle in which the input register holds the frame's
+first beat, so the beat that the input register samples at edge E0 is a frame
+start in the cycle after E0. The frame start sees the new ``swap_hold`` when
+the write was executed in an earlier cycle. With a swap armed and the bit
+set, a clear executed in the cycle before the frame start lets that frame
+take the swap. A clear executed in the cycle of the frame start, or in the
+cycle after it, leaves that frame on the old set, and the next frame start
+takes the swap. A set works the same way round.
+
+**From the ring update to the write.** The ring raises the request at the
+``ring_clk`` edge that samples ``ring_update``, and it takes an update only
+while no command is in flight, so the executor is idle when the request
+arrives. Let ``S`` be the ``clk`` edge at which the first stage of the
+request synchronizer takes the raised request. The second stage passes it at
+``S + 1``, the executor copies the command at ``S + 2`` and executes a
+register write in the cycle that follows, so the write takes effect from
+edge ``S + 3``. A frame start whose first beat the input register samples at
+E0 sees the write when E0 >= S + 3. In RTL simulation, with ideal clocks,
+``S`` is the first ``clk`` edge after the ``ring_clk`` edge.
+
+After a ring reset alone the ring takes an update at once, while the core
+may still be finishing a command that it accepted before the reset (up to
+about 530 cycles for an SRAM access behind a statistics pass). A write sent
+then executes late. After a ring reset the chip therefore completes one
+command (a ``NOP`` or a read of ``CONTROL``) in every bank before a release.
+
+**The band around a frame start.** Let ``U`` be the ``ring_clk`` edge that
+samples the update at the block's pins and T = 943 ps. The request's path
+from the ring flop's clock pin to the first stage's data pin is bounded to
+one period by the constraints, the ``ring_clk`` tree (42 to 70 ps) is shorter
+than the ``clk`` tree (83 to 205 ps, Goshawk-MFB integration, Clocks and
+resets), and a first stage that samples the request in its aperture may
+take it one edge later. So ``S`` falls no earlier than U - 0.3 ns and no
+later than U + 2T, and the write takes effect after U + 3T - 0.3 ns and by
+U + 5T. Banks that receive the update at the same ``ring_clk`` edge can
+differ only in where their own ``S`` falls in that range. The band adds
+about one period at each end for the chip's skew and the derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first beat of frame F sampled at
+     - outcome for a clear of ``swap_hold``
+   * - E0 <= U + 2T
+     - no bank takes the swap at F, and every bank takes it at F + 1 if
+       F + 1 starts at or after U + 6T
+   * - U + 2T < E0 < U + 6T
+     - the band: each bank takes it at F or at F + 1
+   * - E0 >= U + 6T
+     - every bank takes it at F
+
+The table holds when every bank samples ``ring_update`` at the same
+``ring_clk`` edge, receives the first beat of each frame in the same ``clk``
+cycle, and sees ``ring_clk`` and ``clk`` at the same phase within about
+0.5 ns of every other bank. A larger chip skew between banks widens the
+band by that skew at both ends. The chip keeps its ring update out of the
+band, for example by updating inside a frame, after its frame start and at
+least 6 cycles before the next one. A set of the bit works the same way,
+but it only matters at a frame start that finds a swap armed.
+
+**After the common swap.** The clear leaves the bit at 0, and the next swap
+of a bank is then taken alone unless the bit is set again before it arms. A
+batch that waited on the held swap starts its solver right after the
+release (below), and if every mode falls back the solver writes pair 127
+and arms the next swap about 5,900 cycles later (23 cycles a mode when no
+lane read delays its tap writes). The chip therefore shifts the ring words
+that set the bit again right after the releasing update and updates as soon
+as they are in: at 16 banks that is 1,024 ring cycles, about 5,430 core
+cycles. With the release sent at least 6 cycles before F, the set takes
+effect about 460 cycles before the earliest possible arm.
+
+**A batch that waits on a held swap.** A batch that completes while a swap is
+armed starts the solver only after the swap is taken (`Taps`_), however many
+frames that takes. Until then the batch counts as complete: no statistics pass
+starts, so ``BATCH_COUNT`` keeps the count that completed the batch, the frame
+starts set no ``stats_overrun``, and the frames add nothing to any lag. The
+solver stays idle with ``solver_busy`` low, and ``SOLVER_PAIR`` and
+``FALLBACK_COUNT`` keep the values of the last run. The solver starts in the
+cycle after the frame start that takes the swap, on the lags of the
+completed batch alone, whether ``adapt_enable`` is still set or not. It reads
+``LOADING`` and the default taps as it runs, so writes to them during the
+wait apply. Only a core reset discards the waiting run.
+
+**Resets.** A core reset clears ``swap_hold`` with the other configuration
+registers, and the swap, the completed batch and both tap sets are lost to
+the init sweep as in every release: after it the active set is 0 and no swap
+is armed. That bank then runs on the default taps, and software writes
+``CONTROL`` again (with ``swap_hold`` and ``adapt_enable``) after the sweep,
+as it does whenever it finds ``STATUS.core_reset_seen`` set. A ring reset
+alone keeps the core's configuration, so the bit stays set and an armed swap
+stays armed. A ``CONTROL`` write that the core accepted before the ring reset
+takes effect even though its result is not returned, and one that the core
+had not accepted is never executed (`Ring reset alone`_). A ring reset that
+falls around the releasing update can therefore leave some banks released
+and others held, so the chip keeps ``ring_rst_n`` high around a release and,
+after any ring reset, reads ``CONTROL`` back in every bank.
 
 Input checks
 ~~~~~~~~~~~~
