@@ -23,6 +23,8 @@ include tools/lowpower_equivalence.mk
 include spares/spares.mk
 include metaltrial/metaltrial.mk
 include compact/compact.mk
+include swaphold/swaphold.mk
+include swaphold/bench.mk
 
 # Reference model and vectors
 model-test:
