@@ -1,17 +1,20 @@
 # Metal-only ECO: spare cells of the final database wired into the logic
 
-# CHANGES lists the spares to use, one line each: a name, the kind of spare,
-# the register it goes beside, its input pins with their sources, and the
-# register pin that it takes over, if any. No cell is added, removed, moved
-# or resized, fill included; only the nets whose pins change are routed
-# again. Sources:
+# CHANGES lists the spares to use, one line each: a name, the kind of spare
+# (kind@region keeps to one region's islands), the register or cell it goes
+# beside, its input pins with their sources, and the pins that its output
+# takes over: -, d:REGISTER for a register's D pin, or pin:CELL/PIN joined
+# by + for load pins. No cell is added, removed, moved or resized, fill
+# included; only the nets whose pins change are routed again. Sources:
 #   d:REGISTER        the net on the register's D pin before the change
 #   value:REGISTER    the register's state, inverse:REGISTER its complement,
 #                     each from the nearest copy behind buffers and inverters
-#   spare:NAME        the output of a spare earlier in the list
+#   spare:NAME        the output of another spare of the list
 #   net:NAME          a net by name
-# A register goes by its RTL name (u_cmd.loading_q[8]). The spares used, the
-# nets routed again and the edits go to USED and to the log.
+# A register goes by its RTL name (u_cmd.loading_q[8]). A spare flop keeps
+# its clock, its scan pins and its output net, which is its link on the
+# chain, and only its D pin leaves the tie. The spares used, the nets routed
+# again and the edits go to USED and to the log.
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(DATABASE)
 set db [ord::get_db]
@@ -42,6 +45,16 @@ proc register_named {name} {
         error "eco_metal: no register $name"
     }
     return $::register($name)
+}
+proc register_or_cell {name} {
+    if {[info exists ::register($name)]} {
+        return $::register($name)
+    }
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco_metal: no register or cell $name"
+    }
+    return $inst
 }
 
 proc centre {inst} {
@@ -114,9 +127,17 @@ while {[gets $spare_file line] >= 0} {
         error "eco_metal: spare $name is gone"
     }
     set used 0
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && $kind ni {tie_gates tie_flops}} {
+    if {$kind eq "flop"} {
+        # A spare flop's output is always on its chain: it is free while D is tied
+        set driver [driver_of [[$inst findITerm D] getNet]]
+        if {$driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
             set used 1
+        }
+    } else {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && $kind ni {tie_gates tie_flops}} {
+                set used 1
+            }
         }
     }
     if {!$used} {
@@ -178,15 +199,23 @@ set touched [dict create]
 set used_file [open $::env(USED) w]
 puts $used_file "# change\tspare\tkind\tisland\tregion\tpin\tnet"
 set takeovers {}
+set later {}
+set names {}
+foreach change $changes {
+    lappend names [lindex $change 0]
+}
 foreach change $changes {
     lassign $change name kind beside inputs takes
-    lassign [centre [register_named $beside]] x y
+    lassign [centre [register_or_cell $beside]] x y
+    set wanted_region ""
+    regexp {^(\w+)@(\w+)$} $kind -> kind wanted_region
 
     # The nearest free spare of the kind
     set pick ""
     foreach entry $free {
-        lassign $entry spare spare_kind
+        lassign $entry spare spare_kind - spare_region
         if {$spare_kind ne $kind} continue
+        if {$wanted_region ne "" && $spare_region ne $wanted_region} continue
         lassign [centre [$block findInst $spare]] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
         if {$pick eq "" || $distance < [lindex $pick 1]} {
@@ -201,7 +230,8 @@ foreach change $changes {
     set inst [$block findInst $spare]
     lassign [centre $inst] sx sy
 
-    # Inputs off the tie and onto their sources
+    # Inputs off the tie and onto their sources. A source that is a spare
+    # further down the list is joined once every spare has its output.
     set edits {}
     foreach input [split $inputs ,] {
         if {![regexp {^(\w+)=(.+)$} $input -> pin source]} {
@@ -211,55 +241,94 @@ foreach change $changes {
         if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
             error "eco_metal: $spare has no input $pin"
         }
-        lappend edits $iterm [source_net $source $sx $sy]
+        lappend edits $iterm $source
+    }
+    if {![llength $edits]} {
+        error "eco_metal: $name has no input to connect"
     }
     set tie [[lindex $edits 0] getNet]
     $inst setDoNotTouch 0
     $tie setDoNotTouch 0
     dict set touched [$tie getName] $tie
-    foreach {iterm net} $edits {
+    foreach {iterm source} $edits {
+        if {[regexp {^spare:(.+)$} $source -> ahead] && ![dict exists $made $ahead]} {
+            if {$ahead ni $names} {
+                error "eco_metal: $name reads spare $ahead, which the list does not make"
+            }
+            $iterm disconnect
+            lappend later [list $name $spare $kind $island $region $iterm $ahead]
+            continue
+        }
+        set net [source_net $source $sx $sy]
         $iterm disconnect
         $iterm connect $net
         dict set touched [$net getName] $net
         puts $used_file [join [list $name $spare $kind $island $region [[$iterm getMTerm] getName] [$net getName]] "\t"]
     }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
-            error "eco_metal: $spare [[$iterm getMTerm] getName] would float"
-        }
-    }
 
-    # Output: a net of its own, or the register pin that it takes over
+    # Output: a net of its own, or the chain link that a flop already drives
     set output ""
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
             set output $iterm
         }
     }
-    set net [odb::dbNet_create $block "eco_$name"]
-    $output connect $net
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "eco_$name"]
+        $output connect $net
+    }
     dict set made $name $net
     dict set touched [$net getName] $net
     puts $used_file [join [list $name $spare $kind $island $region [[$output getMTerm] getName] [$net getName]] "\t"]
-    if {$takes ne "-"} {
-        if {![regexp {^d:(.+)$} $takes -> register_name]} {
-            error "eco_metal: $name takes over $takes, not a register's D"
+    if {[regexp {^d:(.+)$} $takes -> register_name]} {
+        lappend takeovers [[register_named $register_name] findITerm D] $net
+    } elseif {[regexp {^pin:(.+)$} $takes -> pins]} {
+        foreach pin [split $pins +] {
+            if {![regexp {^(.+)/(\w+)$} $pin -> cell_name pin_name] || [set cell [$block findInst $cell_name]] eq "NULL"
+                    || [set iterm [$cell findITerm $pin_name]] eq "NULL" || ![$iterm isInputSignal]
+                    || [$iterm getNet] eq "NULL"} {
+                error "eco_metal: $name takes over $pin, which is no connected input pin"
+            }
+            lappend takeovers $iterm $net
         }
-        lappend takeovers [register_named $register_name] $net
+    } elseif {$takes ne "-"} {
+        error "eco_metal: $name takes over $takes, neither d:REGISTER nor pin:CELL/PIN"
     }
     $inst setDoNotTouch 1
     puts [format "eco_metal: %s on %s (%s, island %s, %.1f um from %s)" $name $spare $kind $island \
         [expr {[lindex $pick 1] / double($dbu)}] $beside]
 }
 
-# Registers onto their new D nets, once every source has been read
-foreach {flop net} $takeovers {
-    set pin [$flop findITerm D]
+# Inputs from spares further down the list
+foreach entry $later {
+    lassign $entry name spare kind island region iterm ahead
+    set net [dict get $made $ahead]
+    set inst [$iterm getInst]
+    $inst setDoNotTouch 0
+    $iterm connect $net
+    $inst setDoNotTouch 1
+    puts $used_file [join [list $name $spare $kind $island $region [[$iterm getMTerm] getName] [$net getName]] "\t"]
+}
+foreach name $names {
+    foreach iterm [[dict get $made $name] getITerms] {
+        set inst [$iterm getInst]
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] eq "NULL"} {
+                error "eco_metal: [$inst getName] [[$input getMTerm] getName] would float"
+            }
+        }
+    }
+}
+
+# Register and load pins onto their new nets, once every source has been read
+foreach {pin net} $takeovers {
     set old [$pin getNet]
     $pin disconnect
     $pin connect $net
     dict set touched [$old getName] $old
-    puts $used_file [join [list - [$flop getName] register - - D [$net getName]] "\t"]
+    set role [expr {[[[$pin getInst] getMaster] isSequential] ? "register" : "load"}]
+    puts $used_file [join [list - [[$pin getInst] getName] $role - - [[$pin getMTerm] getName] [$net getName]] "\t"]
 }
 close $used_file
 
