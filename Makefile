@@ -40,7 +40,7 @@ vectors-check:
 signoff-ci:
 	signoff run signoff/goshawk_mfb.toml --only lock,design,bench,coverage,mutants
 
-test: model-test vectors-check signoff-ci ci-flow equivalence early floorplan-check eco-ci grade-ci lowpower-ci spares-ci metaltrial-ci compact-ci
+test: model-test vectors-check signoff-ci ci-flow equivalence early floorplan-check eco-ci grade-ci lowpower-ci spares-ci metaltrial-ci compact-ci swaphold-config-check swaphold-ci
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/eco $(BUILD)/g1150 $(BUILD)/lowpower $(BUILD)/spares $(BUILD)/metaltrial $(BUILD)/compact
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/eco $(BUILD)/g1150 $(BUILD)/lowpower $(BUILD)/spares $(BUILD)/metaltrial $(BUILD)/compact $(BUILD)/swaphold

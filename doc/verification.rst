@@ -689,3 +689,229 @@ wrote, and ``reload_solver`` solves zero lags, which fall back at any
 Sign-off of the trial compares its routed netlist with the synthesis of the
 trial's RTL (``equiv``) and with that RTL (``rtl``), and runs the bench,
 coverage and mutants on the trial's sources (L79).
+
+Release 1.6: the held swap
+--------------------------
+
+Release 1.6 adds ``CONTROL.swap_hold`` (bit 2). While it is set, a frame
+start leaves an armed swap armed, and the first frame start accepted with the
+bit clear takes it. The model, the case generator and the testbench were
+changed from the specification's section Held swap (release 1.6) and the
+interface specification's Registers before the RTL change was read. Their patches,
+eco/swaphold_model.patch, eco/swaphold_tests.patch and
+eco/swaphold_tb.patch, apply after the RTL patch to a copy of release 1.3's
+sources (``make swaphold-sources``, build/swaphold/src). The RTL was read
+afterwards only to plant the faults below.
+
+The model follows the 1.6 register map by default, and keeps the 1.1 map
+(releases 1.1 to 1.5) by name. A held frame start keeps the swap armed, and a
+batch that completes under an armed swap keeps waiting, with no pass, until a
+frame start takes it. Eight self-tests were added, each seen to fail once on
+the wrong input named above it, and the ``CONTROL`` mask test now expects the
+1.6 read-back and was seen to fail on 1.1's. There are 41 in all.
+
+Cases
+~~~~~
+
+With the 1.1 map, where the bit does not exist, the patched generator writes
+all 20 case files of release 1.3 byte for byte. Two cases write ``CONTROL``
+with bit 2 set: ``ring`` writes 0xFFFFFFFE and 0xFFFFFFFF, and ``clamp``
+writes 0xFFFFFFFC, 0xFFFFFFFE, 0xFFFFFFFD and, after its second core reset,
+0xFFFFFFFF. Each write is read back at once. We kept the writes and let the
+1.6 cases read the bit back (6, 7, 4, 6, 5 and 7 in place of 2, 3, 0, 2, 1
+and 3), because these are the register map's mask tests and should see every
+implemented bit. Only one frame start, in ``clamp``, falls while the bit is
+set, and no swap is armed then, so the expected commands stay release 1.3's.
+``make swaphold-vectors`` checks all of this. It fails unless the 1.1 map gives
+release 1.3's files, the other 18 files are equal in the 1.6 cases, the
+``ring`` and ``clamp`` scenarios differ only in 2 and 4 lines that are the
+answers to a ``READ_REG`` of ``CONTROL`` and differ in bit 2 alone, and
+``swap_hold`` is present. It was seen to fail on a changed line of a release
+1.3 case, on a line changed next to a read-back, on a read-back that differs
+in another bit and on a wrong count of changed lines.
+
+A new scenario entry, ``RING_TIMED``, places the execute cycle of a
+``CONTROL`` write against the next frame start. The testbench shifts the
+command in and raises ``ring_update`` at the first ``ring_clk`` edge that lies
+at least 0.15 ns from every ``clk`` edge. ``S`` is then the first ``clk``
+edge after that ring edge, and the bench drives the frame start so that the
+input register samples it at ``S + 3 + a``. The model applies the write
+before that frame start for ``a`` of 0 or more and after it otherwise. With
+``+timed_write_edges=2`` or ``4`` in place of the specification's 3, the run
+fails (at the timed clear of ``a`` = 0 and of ``a`` = -1), so the bench's own
+placement is checked by the run.
+
+The swap_hold run
+~~~~~~~~~~~~~~~~~
+
+The sign-off bench takes twelve runs at most and already has twelve, so
+``swap_hold`` follows ``tap_writes`` in the same simulation
+(``+test=tap_writes +then=swap_hold``), after a core reset, as ``sram_gate``
+follows ``core_reset``. ``+test=swap_hold`` runs it alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of ``swap_hold``
+     - what it checks
+   * - hold before a ``SWAP``
+     - the bit set, then ``SWAP``, three frame starts on the old set with
+       ``swap_armed`` read 1, and the swap taken at the first frame start
+       after the clear
+   * - ``CONTROL`` bits
+     - all three bits read back, the clamp turned on and off with the hold
+       kept and the hold changed with the clamp kept, each followed by a
+       frame, and writes of ``LOADING`` (bit 2 clear) and ``STATUS`` (bit 2
+       set) that must leave the hold alone
+   * - ``SWAP`` and ``RELOAD`` while held
+     - ``RELOAD`` executed while held with no swap armed (shadow words read
+       back), ``SWAP`` with no swap armed and again with one armed, giving
+       one swap, and ``RELOAD`` refused while held and armed
+   * - timed writes
+     - the hold cleared by a write executed in the cycle before a frame start
+       (that frame takes the swap), in the cycle of it and in the cycle after
+       it (the next frame takes the swap), and set in the cycle before and
+       in the cycle of one
+   * - batch under a held swap
+     - four modes preloaded with lags that solve, a batch of one frame that
+       completes while a swap is held, frames after 0, 0, 5 and 620 idle
+       cycles with ``BATCH_COUNT`` at 1, ``solver_busy`` and
+       ``stats_overrun`` low and the lags unchanged, then the clear: the
+       frame start that takes the swap starts the solver, and ``SWAP`` and
+       ``RELOAD`` are refused during the run
+   * - the solver's swap held
+     - the bit set during the solver run, so its swap arms while held, three
+       frame starts on the old set, ``FALLBACK_COUNT`` (252), the solved tap
+       words read back, and the solved taps from the frame start after the
+       clear
+   * - resets
+     - a ring reset alone with the bit set and a swap armed (both kept, the
+       next frame start still held), then a core reset alone (after the
+       sweep the bit is 0, no swap is armed and a new ``SWAP`` is taken at
+       the next frame start)
+
+Every command pair and every ring result is compared with the model. The two
+tap sets differ throughout, and the generator fails unless every frame, but
+the two that stream during the solver run, gives other commands under the
+other set from its first pair on, so a frame start that takes or keeps the
+wrong set shows at its first beat. One solver run is needed, on a batch of
+one frame (``BATCH_LENGTH`` 0). On the RTL the run takes 180.8 us of
+simulated time (191,679 ``clk`` cycles) and 0.7 s in the simulator (``make
+swaphold-run``). In sign-off's Verilator build, ``tap_writes`` and
+``swap_hold`` together took 0.73 s for 226 us.
+
+Faults
+~~~~~~
+
+``make swaphold-bench-faults`` runs the 12 runs on release 1.3's RTL. It
+passes only if ``swap_hold`` stops on the command of the first beat after the
+first held frame start, ``ring`` and ``clamp`` stop on a ``CONTROL``
+read-back that lacks bit 2 alone, and every other run passes. It did:
+
+.. code-block:: text
+
+   ring FAIL BENCH FAIL: line 34: RING 0000100000000000 returned 00000002, expected 00000006
+   tap_writes-swap_hold FAIL BENCH FAIL: command fcb4102f for the beat of line 279, expected fb3713c7
+   clamp FAIL BENCH FAIL: line 42: RING 0000100000000000 returned 00000000, expected 00000004
+
+Given the 1.6 RTL in place of 1.3's, the target fails, as it should.
+
+``make swaphold-rtl-faults`` plants eleven faults in copies of the 1.6 RTL
+(swaphold/plant_fault.py) and runs all 12 runs on each. It fails unless each
+fault makes some run end with BENCH FAIL. All eleven were caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs that fail
+     - first failure of the ``swap_hold`` run
+   * - ``swap_hold`` reset to 1
+     - ``ring``, ``short_frames``, ``tap_writes-swap_hold``,
+       ``core_reset-sram_gate``, ``both_resets``, ``clamp``
+     - in ``tap_writes``, before ``swap_hold`` starts
+   * - written from data bit 1
+     - ``ring``, ``tap_writes-swap_hold``, ``clamp``
+     - first held frame start (line 279)
+   * - never written
+     - ``ring``, ``tap_writes-swap_hold``, ``clamp``
+     - first held frame start (line 279)
+   * - written by every register write
+     - ``tap_writes-swap_hold``, ``clamp``
+     - frame start after the ``LOADING`` write (line 412)
+   * - read back as 0
+     - ``ring``, ``tap_writes-swap_hold``, ``clamp``
+     - ``CONTROL`` read-back (line 674)
+   * - hold inverted at the frame start
+     - 9 of 12
+     - in ``tap_writes``
+   * - hold stuck at 0
+     - ``tap_writes-swap_hold``
+     - first held frame start (line 279)
+   * - hold stuck at 1 (no swap taken)
+     - 9 of 12
+     - in ``tap_writes``
+   * - hold on the arm only (the set flips)
+     - ``tap_writes-swap_hold``
+     - first held frame start (line 279)
+   * - hold on the set flip only (the swap is lost)
+     - ``tap_writes-swap_hold``
+     - ``STATUS`` after the first held frame (line 408)
+   * - hold taken one cycle late
+     - ``tap_writes-swap_hold``
+     - timed clear in the cycle before a frame start (line 1950)
+
+Results
+~~~~~~~
+
+The figures below are from sign-off's lock, design, bench, coverage and
+mutant checks of goshawk_mfb-swaphold on the sources of this change
+(build/signoff/swaphold-ci).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - design
+     - 14 of 14 items, 12 runs
+   * - bench
+     - all 12 runs pass, 10.5 s of simulation, 8 cycles of latency and 128
+       cycles a frame
+   * - coverage
+     - 98.66% of lines, 97.76% of branches; no uncovered line or branch is
+       in the new logic
+   * - mutants, all modules
+     - 29 of 30 caught
+   * - mutants, control logic
+     - 19 of 20 caught (2 more proved equivalent)
+
+The survivors are release 1.1's two, the redundant ``~solver_busy`` term of
+the statistics start and the lane gate's scan enable inverted. No mutant of
+the default draw lies in the new logic, so the faults above are what shows
+the run's reach there. ``make swaphold-bench`` passed all 12 runs on the 1.6
+RTL (8.7 s), and ``make swaphold-ci`` (model test, vectors, the
+``swap_hold`` run and the run on release 1.3's RTL) took 15 s.
+
+Misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~
+
+* The timed writes check only the RTL's ideal clocks, where ``S`` is the
+  next ``clk`` edge. The band of the specification, a first stage that
+  samples in its aperture and the spread of ``S`` over 16 banks are not
+  simulated. Each placement is made once, at the phase of the two clocks
+  that the run happens to reach, and sign-off runs only seed 1.
+* The batch that waits under a held swap is armed by ``SWAP``, not by an
+  earlier solver run, so ``SOLVER_PAIR`` reads 0 there and not the 128 of a
+  run that armed the swap. Covering that needs a second solver run.
+* A ``CONTROL`` write cut by a ring reset is not tried with the hold. The
+  ``ring_reset`` run covers such writes for other registers.
+* ``RING_TIMED`` takes only a ``CONTROL`` write that changes ``swap_hold``
+  alone, and the model rejects other uses.
+* Three faults (reset value 1, hold inverted, hold stuck at 1) first show in
+  ``tap_writes`` in the chained run, so that run does not say whether the
+  ``swap_hold`` part alone would catch them. All three also fail release
+  1.3's older runs.
+* The ``swap_hold`` run passed on the synthesized netlist from two random
+  starts (scratch runs, not a target). It was not run on the final netlist,
+  and sign-off's gate-level check was not part of these runs.
