@@ -221,3 +221,163 @@ flops and one clock gate, and a region between 4 (ring node) and 48
 can't build, such as a new SRAM port or a wide datapath, is a base-layer
 respin: it goes in as a functional ECO like release 1.1's, with new cells
 on all layers, or as a new release.
+
+Release 1.6: the held swap, metal only
+======================================
+
+Release 1.6 adds ``CONTROL.swap_hold`` (specification, `Held swap (release
+1.6)`) to release 1.5 with release 1.5's spares and metal alone. It is the
+first real use of the metal-only procedure above and the first that uses a
+spare flop. The RTL change is ``eco/swaphold_rtl.patch`` over release 1.3's
+sources: a register in the command executor, read and written as bit 2 of
+``CONTROL``, and the frame start of the tap control qualified by it, so that
+a held frame start neither flips the read set nor disarms the swap.
+
+The change list
+---------------
+
+``eco/swaphold_changes.tsv`` names six spares. The nets and pins that it
+reads and takes over were found by tracing release 1.5's final netlist, and
+``eco/swaphold_query.py`` finds them again before each layout run and stops
+it if the list names others (it fails on a list with one pin wrong).
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spares
+     - connection
+   * - ``swap_hold`` register
+     - flop, AO22, NOR2
+     - The flop's D is ``rst ? 0 : (write of CONTROL ? data[2] : hold)``.
+       ``adapt_enable`` and ``clamp_enable`` already have the two select
+       nets, ``_39387_`` (a write of ``CONTROL``, or the reset) and its
+       complement ``_39386_``, so NOT D is ``rst | write & NOT data[2] |
+       NOT write & NOT hold``: an AO22 of the selects with
+       ``command_q[2]``'s complement and the flop's own output, and a NOR2
+       with the reset. The flop gives NOT hold on its chain link, which
+       every other use takes as it is.
+   * - read-back
+     - OA21
+     - Bit 2 of a ``READ_REG`` result is an AND5 (``_51491_``) of terms
+       NOT(value and index selected), one group of registers each. Its input
+       E, NOT(``BATCH_LENGTH[2]`` and index 0x01), becomes that term AND
+       (NOT hold OR index not 0x00), where ``_08229_`` is the index not 0x00
+       that ``clamp_enable``'s read already uses.
+   * - tap control
+     - NAND2, inverter
+     - The swap reads the frame start (``_08020_``) on two pins and its
+       complement (``_08018_``) on one: the AO332 that forms the read set
+       (``_39661_``, B1 and C2) and the OA211 of the armed next state
+       (``_68346_``, A1). They move to frame start AND NOT hold and its
+       complement. The statistics unit and the input stage keep the frame
+       start as it was.
+
+The stage took the nearest free spare of each kind in the control region
+(``kind@control`` in the list): the flop, AO22, NOR2 and OA21 from
+``spare_control_1`` (30 to 37 um from ``command_q[2]`` and
+``result_q[2]``) and the NAND2 and inverter from ``spare_control_0``, 4 to
+6 um from the tap control's registers. Without the region the nearest
+islands are those of the lanes and the statistics unit, whose spares are
+kept for their own fixes.
+
+For this list ``flow/eco_metal.tcl`` gained four things: an output may take
+over load pins (``pin:CELL/PIN``) as well as a register's D, an input may
+read a spare further down the list (the flop and its next-state gates form
+a loop), a spare flop keeps its clock, scan pins and output net, which is
+its link on the chain, so only its D leaves the tie, and a kind may be kept
+to one region's islands. The trial's list gives the same final DEF as before
+(md5 ``a79d0d4c``).
+
+Spares used and left
+--------------------
+
+Release 1.5 keeps release 1.4's 40 islands. After release 1.6:
+
+.. list-table:: Spares used / left, by region and kind
+   :header-rows: 1
+
+   * - region
+     - flop
+     - clock gate
+     - xor2
+     - inv
+     - nand2
+     - nor2
+     - ao22
+     - buf
+     - ao21
+     - oa21
+   * - lanes (9 islands)
+     - 0 / 36
+     - 0 / 9
+     - 0 / 18
+     - 0 / 27
+     - 0 / 27
+     - 0 / 27
+     - 0 / 9
+     - 0 / 18
+     - 0 / 9
+     - 0 / 9
+   * - history (6)
+     - 0 / 24
+     - 0 / 6
+     - 0 / 12
+     - 0 / 18
+     - 0 / 18
+     - 0 / 18
+     - 0 / 6
+     - 0 / 12
+     - 0 / 6
+     - 0 / 6
+   * - statistics (8)
+     - 0 / 32
+     - 0 / 8
+     - 0 / 16
+     - 0 / 24
+     - 0 / 24
+     - 0 / 24
+     - 0 / 8
+     - 0 / 16
+     - 0 / 8
+     - 0 / 8
+   * - solver (12)
+     - 0 / 48
+     - 0 / 12
+     - 0 / 24
+     - 0 / 36
+     - 0 / 36
+     - 0 / 36
+     - 0 / 12
+     - 0 / 24
+     - 0 / 12
+     - 0 / 12
+   * - control (4)
+     - 1 / 15
+     - 0 / 4
+     - 0 / 8
+     - 1 / 11
+     - 1 / 11
+     - 1 / 11
+     - 1 / 3
+     - 0 / 8
+     - 0 / 4
+     - 1 / 3
+   * - ring (1)
+     - 0 / 4
+     - 0 / 1
+     - 0 / 2
+     - 0 / 3
+     - 0 / 3
+     - 0 / 3
+     - 0 / 1
+     - 0 / 2
+     - 0 / 1
+     - 0 / 1
+
+``spare_control_1`` has left three flops, its clock gate, two XOR2, three
+inverters, two NAND2, two NOR2, two buffers and its AO21, and no AO22 or
+OA21. ``spare_control_0`` has left four flops and everything but one NAND2
+and one inverter. ``spare_control_2`` and ``spare_control_3`` are whole.
+The next control fix that needs an AO22 or OA21 takes it from island 0, 2
+or 3.

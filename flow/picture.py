@@ -4,7 +4,8 @@ flops, logic, placement blockages and pins, one pixel per 0.2 um, with the
 gcells of a congestion report on top. With BASE_DEF set, the cells that
 that earlier layout lacks are marked, each with a 1 um border; with
 MARK_CELLS set, the cells whose names match that pattern, each with a 2 um
-border.
+border; with MARK_NETS naming a file of net names, one a line, the routed
+wires of those nets.
 
 picture.py LAYOUT.def PICTURE.png [slices.tsv] [congestion.rpt]"""
 
@@ -17,7 +18,7 @@ import zlib
 SCALE = 5.0
 COLOURS = {"logic": (170, 205, 232), "flop": (40, 100, 170), "sliced": (225, 85, 25),
            "macro": (130, 130, 130), "blockage": (250, 225, 160), "pin": (200, 0, 0),
-           "congestion": (150, 0, 150), "new": (0, 170, 60)}
+           "congestion": (150, 0, 150), "new": (0, 170, 60), "net": (230, 0, 130)}
 
 
 def master_sizes(lef_dir):
@@ -82,6 +83,28 @@ def main(def_path, png_path, slot_path=None, congestion_path=None):
     for kind in ("logic", "flop", "macro", "sliced", "new"):
         for x, y, w, h in layers[kind]:
             fill(x, y, x + w, y + h, COLOURS[kind])
+
+    if os.environ.get("MARK_NETS"):
+        wanted = {line.strip() for line in open(os.environ["MARK_NETS"]) if line.strip()}
+        nets = text.split("\nNETS")[1].split("END NETS")[0]
+        drawn = set()
+        for match in re.finditer(r"^\s*- (\S+)(.*?);", nets, re.M | re.S):
+            name = match.group(1).replace("\\", "")
+            if name not in wanted or "ROUTED" not in match.group(2):
+                continue
+            drawn.add(name)
+            route = match.group(2)
+            for statement in re.split(r"\b(?:ROUTED|NEW)\b", route[route.index("ROUTED"):]):
+                points = []
+                for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", statement):
+                    px = float(x) / dbu if x != "*" else points[-1][0]
+                    py = float(y) / dbu if y != "*" else points[-1][1]
+                    points.append((px, py))
+                for (ax, ay), (bx, by) in zip(points, points[1:] or points):
+                    fill(min(ax, bx) - 0.3, min(ay, by) - 0.3, max(ax, bx) + 0.3, max(ay, by) + 0.3, COLOURS["net"])
+        missing = wanted - drawn
+        if missing:
+            sys.exit("picture.py: no routed wire for %s" % ", ".join(sorted(missing)))
 
     pins = text.split("\nPINS")[1].split("END PINS")[0]
     for match in re.finditer(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", pins):

@@ -103,3 +103,41 @@ swaphold-timing: swaphold-final
 swaphold-own-signoff: swaphold-final
 	$(COMPACT_MAKE) own-signoff OWN_DIR=$(SWAPHOLD_BUILD)/own-signoff OWN_DB=$(SWAPHOLD_RESULTS)/6_final.odb \
 	    OWN_RESULTS=$(SWAPHOLD_RESULTS) OWN_NETLIST=$(SWAPHOLD_NETLIST) RTL_FILES="$(SWAPHOLD_RTL_FILES)"
+
+# Picture of release 1.6's layout: the spares that it used marked, and the
+# nets that it routed again drawn over the cells. The islands' tie nets are
+# left out, since they only lost pins.
+swaphold-layout-picture: swaphold-final
+	grep -v '_tie_' $(SWAPHOLD_REPORTS)/nets_routed.txt > $(SWAPHOLD_REPORTS)/nets_marked.txt
+	MARK_CELLS="$$(awk -F'\t' '!/^#/ && $$2 ~ /^spare_/ {printf "%s%s", sep, $$2; sep="|"}' $(SWAPHOLD_REPORTS)/spares_used.tsv)" \
+	    MARK_NETS=$(SWAPHOLD_REPORTS)/nets_marked.txt \
+	    python3 flow/picture.py $(SWAPHOLD_FINAL_DEF) doc/layout_swaphold.png $(SWAPHOLD_RESULTS)/slices.tsv
+
+# Views: made and checked as release 1.5's, against release 1.5's LEF,
+# which release 1.6's must equal byte for byte, since the chip keeps the
+# slot, the pins and the blockages of release 1.5
+SWAPHOLD_VIEWS_DIR := $(SWAPHOLD_BUILD)/views
+SWAPHOLD_VIEWS_OVERRIDES = VIEWS_DIR=$(SWAPHOLD_VIEWS_DIR) VIEWS_DB=$(SWAPHOLD_RESULTS)/6_final.odb \
+    VIEWS_GDS=$(SWAPHOLD_FINAL_GDS) VIEWS_DEF=$(SWAPHOLD_FINAL_DEF) VIEWS_REFERENCE_LEF=$(COMPACT_BUILD)/views/goshawk_mfb.lef
+.PHONY: swaphold-views swaphold-views-check-faults swaphold-compare
+swaphold-views: swaphold-final compact-views
+	$(COMPACT_MAKE) views $(SWAPHOLD_VIEWS_OVERRIDES)
+	cmp $(SWAPHOLD_VIEWS_DIR)/goshawk_mfb.lef $(COMPACT_BUILD)/views/goshawk_mfb.lef
+	@echo "swaphold-views: the LEF equals release 1.5's byte for byte"
+
+swaphold-views-check-faults: swaphold-final compact-views
+	$(COMPACT_MAKE) views-check-faults $(SWAPHOLD_VIEWS_OVERRIDES)
+
+# What changes for the chip: the GDS layer by layer and the timing models'
+# arcs against release 1.5's
+swaphold-compare: swaphold-views
+	python3 eco/compare_gds.py $(COMPACT_BUILD)/final/goshawk_mfb.gds $(SWAPHOLD_FINAL_GDS) \
+	    | tee $(SWAPHOLD_REPORTS)/gds_layers.txt; test $${PIPESTATUS[0]} -eq 0
+	for corner in SS TT FF; do \
+	    python3 flow/liberty_arcs.py $(COMPACT_BUILD)/views/goshawk_mfb_$$corner.lib $(SWAPHOLD_VIEWS_DIR)/goshawk_mfb_$$corner.lib \
+	        || exit 1; \
+	done | tee $(SWAPHOLD_REPORTS)/liberty_arcs.txt
+
+ifndef ECO_INNER
+views: swaphold-views
+endif
