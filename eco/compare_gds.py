@@ -1,16 +1,20 @@
 #!/usr/bin/env python3
 """Compare two GDS files of one block layer by layer: the shapes of each
 layer over the whole top cell, flattened, XORed. Prints one line a layer
-that holds shapes in either file, then the layers that differ. Fails when a
-file cannot be read or has no top cell.
+that holds shapes in either file, then the layers that differ and, given
+the layout's DEF, the sign-off DRC windows that the differences touch. Fails
+when a file cannot be read or has no top cell.
 
-compare_gds.py BEFORE.gds AFTER.gds [LAYERS.lyp]"""
+compare_gds.py BEFORE.gds AFTER.gds [LAYOUT.def]"""
 
 import os
 import re
 import sys
 
 import klayout.db as db
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from drc_windows import read_def, window  # noqa: E402
 
 
 def layer_names(path):
@@ -32,14 +36,16 @@ def top(path):
 
 def main():
     before_path, after_path = sys.argv[1], sys.argv[2]
-    lyp = sys.argv[3] if len(sys.argv) > 3 else os.path.join(
-        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/KLayout/asap7.lyp")
+    def_path = sys.argv[3] if len(sys.argv) > 3 else None
+    lyp = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/KLayout/asap7.lyp")
     names = layer_names(lyp)
     before, before_top = top(before_path)
     after, after_top = top(after_path)
     keys = sorted(set((info.layer, info.datatype) for info in before.layer_infos())
                   | set((info.layer, info.datatype) for info in after.layer_infos()))
     changed = []
+    touched = set()
+    die = read_def(def_path)[1] if def_path else None
     for layer, datatype in keys:
         regions = []
         for layout, cell in ((before, before_top), (after, after_top)):
@@ -58,7 +64,17 @@ def main():
               % (layer, datatype, label, state, regions[0].count(), regions[1].count(), area, texts[0], texts[1]))
         if state == "differs":
             changed.append("%d/%d %s" % (layer, datatype, label))
+            if die:
+                for polygon in difference.each():
+                    box = polygon.bbox()
+                    low = window(box.left * before.dbu, box.bottom * before.dbu, die)
+                    high = window(box.right * before.dbu, box.top * before.dbu, die)
+                    touched |= set((column, row) for column in range(low[0], high[0] + 1)
+                                   for row in range(low[1], high[1] + 1))
     print("compare_gds: %d of %d layers differ: %s" % (len(changed), len(keys), ", ".join(changed) or "none"))
+    if die:
+        print("compare_gds: the differences touch %d DRC windows: %s"
+              % (len(touched), " ".join("%d,%d" % place for place in sorted(touched))))
 
 
 main()

@@ -4,15 +4,16 @@ that it routed anew, and which of those the given DRC draws have checked.
 
 drc_windows.py BASE.def ECO.def [DRC_FOLDER ...]
 
-The deck runs on windows of a 23 x 16 grid over the die (about 10 um). A
-draw's folder holds one GDS a window, whose place is read from the middle
+The deck runs on windows of about 10 um over the die: a grid of 23 x 16 on
+release 1.0's die and 22 x 15 on release 1.5's. A draw's folder holds one GDS a window, whose place is read from the middle
 of its M1 shapes. Fails when a window of the ECO has not been checked."""
 
+import math
 import os
 import re
 import sys
 
-COLUMNS, ROWS = 23, 16
+WINDOW_UM = 10.0
 
 
 def read_def(path):
@@ -33,9 +34,15 @@ def read_def(path):
     return dbu, die, components, nets
 
 
+def grid(die):
+    """Columns and rows of the deck's windows on a die"""
+    return math.ceil((die[2] - die[0]) / WINDOW_UM - 1e-6), math.ceil((die[3] - die[1]) / WINDOW_UM - 1e-6)
+
+
 def window(x, y, die):
-    column = min(COLUMNS - 1, max(0, int((x - die[0]) / ((die[2] - die[0]) / COLUMNS))))
-    row = min(ROWS - 1, max(0, int((y - die[1]) / ((die[3] - die[1]) / ROWS))))
+    columns, rows = grid(die)
+    column = min(columns - 1, max(0, int((x - die[0]) / ((die[2] - die[0]) / columns))))
+    row = min(rows - 1, max(0, int((y - die[1]) / ((die[3] - die[1]) / rows))))
     return column, row
 
 
@@ -101,7 +108,7 @@ def main():
         for place in route_windows(nets[name], dbu, die):
             eco.setdefault(place, set()).add("net")
     print("drc_windows: %d cells added, %d nets routed anew, %d of %d windows hold them"
-          % (len(added), len(rerouted), len(eco), COLUMNS * ROWS))
+          % (len(added), len(rerouted), len(eco), grid(die)[0] * grid(die)[1]))
     seen = set()
     for folder in folders:
         draw = checked_windows(folder, die)

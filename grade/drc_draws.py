@@ -15,7 +15,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
-from drc_windows import COLUMNS, ROWS, checked_windows, read_def, window  # noqa: E402
+from drc_windows import checked_windows, grid, read_def, window  # noqa: E402
 
 
 def main():
@@ -31,6 +31,7 @@ def main():
     if len(folders) < 3:
         sys.exit("drc_draws: give at least three draws")
     _, die, components, _ = read_def(def_path)
+    COLUMNS, ROWS = grid(die)
     contents = {}
     covered = {}
     width = (die[2] - die[0]) / COLUMNS

@@ -131,7 +131,7 @@ swaphold-views-check-faults: swaphold-final compact-views
 # What changes for the chip: the GDS layer by layer and the timing models'
 # arcs against release 1.5's
 swaphold-compare: swaphold-views
-	python3 eco/compare_gds.py $(COMPACT_BUILD)/final/goshawk_mfb.gds $(SWAPHOLD_FINAL_GDS) \
+	python3 eco/compare_gds.py $(COMPACT_BUILD)/final/goshawk_mfb.gds $(SWAPHOLD_FINAL_GDS) $(SWAPHOLD_FINAL_DEF) \
 	    | tee $(SWAPHOLD_REPORTS)/gds_layers.txt; test $${PIPESTATUS[0]} -eq 0
 	for corner in SS TT FF; do \
 	    python3 flow/liberty_arcs.py $(COMPACT_BUILD)/views/goshawk_mfb_$$corner.lib $(SWAPHOLD_VIEWS_DIR)/goshawk_mfb_$$corner.lib \
