@@ -946,6 +946,129 @@ not change: the ports, their edges, layers and order, the port budgets, the
 register map, the scan chains' number and clocks, and the 2 um that the
 chip's cells keep from the block's edge.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with ``CONTROL.swap_hold`` (specification, Held
+swap (release 1.6)), made with release 1.5's spare cells and metal alone
+(doc/eco.rst, Release 1.6). The chip keeps release 1.5's slot, LEF and base
+layers: only the masks of M2 to M7 and V1 to V6 change.
+
+.. list-table:: What changes for the chip in release 1.6
+   :header-rows: 1
+
+   * - view or figure
+     - change
+   * - GDS
+     - 12 of 42 layers differ from release 1.5's, compared shape by shape
+       over the whole die (``make swaphold-compare``): M2 to M7 and V1 to
+       V6. The base layers, M1, V7, M8, V8, M9 and the pin and label layers
+       are equal. The changed wires lie in the control region, between
+       x = 15 and 99 um and y = 2 and 32 um.
+   * - LEF
+     - byte for byte release 1.5's
+   * - netlist, SPEF
+     - six spares of the control region connected, 17 nets routed again,
+       no cell added, removed, resized or moved
+   * - Liberty
+     - the same pins and arcs; every arc below within 0.1 ps of release
+       1.5's (table)
+   * - scan chains
+     - the same chains, flops and order: the spare flop that holds the bit
+       was already on chain 1 and stays there
+   * - software
+     - ``CONTROL`` bit 2, ``swap_hold``, read and write, reset 0. Release
+       1.5 ignored the bit, so software that wrote ``CONTROL`` with bit 2
+       set must write it as 0 unless it means to hold swaps.
+
+.. list-table:: Timing model arcs of release 1.5 and release 1.6, in ps
+   :header-rows: 1
+
+   * - arc
+     - 1.5 SS
+     - 1.6 SS
+     - 1.5 FF
+     - 1.6 FF
+   * - ``clk`` insertion, late
+     - 192.6
+     - 192.6
+     - 126.9
+     - 126.9
+   * - ``clk`` insertion, early
+     - 130.1
+     - 130.1
+     - 83.0
+     - 83.0
+   * - ``clk`` minimum period
+     - 897.7
+     - 897.7
+     - 548.4
+     - 548.4
+   * - ``cmd_data`` clock-to-output, worst bit
+     - 375.8
+     - 375.8
+     - 210.2
+     - 210.2
+   * - ``res_data`` setup, worst bit
+     - -11.0
+     - -11.0
+     - -25.1
+     - -25.1
+   * - ``res_data`` hold, worst bit
+     - 89.0
+     - 89.1
+     - 71.5
+     - 71.5
+   * - ``scan_out[0]`` to ``[6]`` clock-to-output, worst
+     - 346.2
+     - 346.3
+     - 198.4
+     - 198.5
+   * - ``scan_out[7]`` clock-to-output
+     - 177.4
+     - 177.4
+     - 101.2
+     - 101.2
+
+Changing tap sets in every bank at once
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's 16 banks arm their swaps at moments of their own. To make them
+change tap sets in one frame, the chip holds every armed swap and releases
+all of them with one ring update:
+
+1. After every core reset, and whenever a bank reads
+   ``STATUS.core_reset_seen``, write ``CONTROL`` with ``swap_hold`` set and
+   ``adapt_enable`` and ``clamp_enable`` as wanted. Keep the bit set while
+   adapting.
+2. Poll ``STATUS`` until every bank reads ``swap_armed``. Send no ``SWAP``
+   from here to the end of step 4.
+3. Release: one ring update that writes ``CONTROL`` in every bank with
+   ``swap_hold`` at 0 and the other two bits as they are. The ``ring_clk``
+   edge that samples ``ring_update`` must fall outside the band of every
+   frame start, that is more than 6 ``clk`` cycles (5.7 ns) before the
+   input register samples a frame's first beat, or less than 2 cycles
+   (1.9 ns) before it. Updating inside a frame, after its first beat and at
+   least 6 cycles before the next frame's, always qualifies: every bank then
+   swaps at the next frame start.
+4. Set the bit again: shift the 16 ``CONTROL`` words with ``swap_hold`` set
+   right after the release and update as soon as they are in. A bank whose
+   batch waited on the held swap can arm its next swap about 5,900 cycles
+   after the common frame start, and the 1,024 shifts of 16 words take
+   about 5,430 cycles, so this leaves about 460 cycles.
+
+The band assumes that every bank samples ``ring_update`` at the same
+``ring_clk`` edge, receives each frame's first beat in the same ``clk``
+cycle, and sees ``ring_clk`` against ``clk`` at the same phase within about
+0.5 ns of every other bank; a larger skew widens the band by as much at both
+ends. After a ring reset, complete one command (a ``NOP`` or a read of
+``CONTROL``) in every bank before a release, since a bank may still be
+finishing a command that it accepted before the reset, and read ``CONTROL``
+back in every bank. Keep ``ring_rst_n`` high around a release: a ring reset
+that catches the update in some banks and not in others leaves those banks
+held. A core reset of one bank clears its bit, its armed swap and both its
+tap sets, so that bank runs on the default taps until its next solver run.
+
 Known limits
 ------------
 
