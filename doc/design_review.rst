@@ -505,3 +505,146 @@ Runs are named as in runs/.
 The review could not check routing after the tree and repair, the
 multipliers' timing after repair (on the unrepaired placement of L84 it read
 -33 ps) or the drop with real power; L87's sign-off covers all three.
+
+Release 1.6: the held swap
+--------------------------
+
+The specification of ``CONTROL.swap_hold`` (specification, Held swap
+(release 1.6)) was reviewed against the requirements of the change before
+the RTL patch, by working cases through it cycle by cycle against release
+1.3's RTL, the crossing constraints and the clock insertions of the
+integration notes. Two probes on single release 1.3 modules gave the
+figures marked below. The first version of the section gave the latency
+from the ring update to the write, the band and its table, the waiting
+batch and both resets; every finding below changed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Nothing told the chip to set the bit again after the common swap.
+       A batch that waited on the held swap starts its solver in the cycle
+       after the release; with every mode falling back it arms the next
+       swap about 5,890 cycles later (probe on the solver alone; the bench
+       measures 5,891 in the block), and that
+       bank takes it alone while the bit is still 0. Shifting 16 new words
+       takes 1,024 ring cycles, about 5,430 core cycles.
+     - high
+     - The section gives the earliest next arm and the procedure: shift the
+       words that set the bit right after the release and update as soon
+       as they are in. The integration notes list it as step 4.
+     - ``swap_release`` checks in the ``swap_hold`` run: the arm at 5,891
+       cycles (at least 5,888), and the bit set again before it holds the
+       next swap; fault ``solver_arms_early``
+   * - R2
+     - ``adapt_enable`` cleared while a completed batch waits: the waiting
+       run ignores it and still runs after the release, which the text
+       read as dropped.
+     - medium
+     - Stated, with ``FALLBACK_COUNT`` unchanged during the wait and
+       ``LOADING`` and the default taps read as the run goes.
+     - ``swap_hold`` case, adaptation cleared during the wait; fault
+       ``start_needs_adapt``
+   * - R3
+     - ``SWAP`` twice was not covered, nor a ``SWAP`` whose arm meets the
+       frame start that takes the swap: that arm is kept, and the sets flip
+       back at the next frame start.
+     - medium
+     - Both stated, with the arm latencies (``SWAP`` from X + 2, the solver
+       two cycles after its last write is granted); the chip sends no
+       ``SWAP`` around a release. The interface's table of meeting requests
+       gains the row.
+     - ``swap_hold`` case, two ``SWAP`` while held and timed ``SWAP`` against
+       the taking frame start; faults ``second_swap_kept``,
+       ``swap_arms_late``, ``swap_arms_early``
+   * - R4
+     - The band holds only if every bank samples ``ring_update`` at the same
+       ``ring_clk`` edge, gets each frame's first beat in the same cycle and
+       sees the two clocks at nearly the same phase. None was stated.
+     - medium
+     - Stated as chip conditions in the section and the integration notes;
+       a larger skew widens the band at both ends.
+     - not simulated: the RTL bench has one bank and ideal clocks
+   * - R5
+     - The derivation misnamed the crossing bound (it runs from the ring
+       flop's clock pin to the first stage's data pin), did not say that the
+       ``ring_clk`` tree is shorter than the ``clk`` tree, and counted a late
+       first stage twice.
+     - low
+     - Derived again: the write falls after U + 3T - 0.3 ns and by U + 5T;
+       the band (U + 2T, U + 6T) keeps about a period of margin at each end
+       (the first version's band was U + 7T).
+     - the timed writes of ``swap_hold`` (latency S + 3, failing at S + 2
+       and S + 4); the band's margins by review only
+   * - R6
+     - The latency assumed an idle executor. After a ring reset alone the
+       ring takes an update at once while the core may still finish an
+       accepted command (up to about 530 cycles), so a release then lands
+       late in that bank.
+     - medium
+     - The chip completes one command in every bank after a ring reset and
+       before a release.
+     - ``swap_release`` checks: a ring reset cutting an SRAM read, one
+       ``NOP``, a timed clear; fails without the ``NOP``
+   * - R7
+     - A ring reset around the releasing update can leave some banks
+       released and others held, and software cannot tell without reading
+       back.
+     - medium
+     - The section states the outcome, and the chip keeps ``ring_rst_n``
+       high around a release and reads ``CONTROL`` back after any ring
+       reset.
+     - ``swap_hold`` case, ring reset after and before the clear's update
+       (seen to fail on model changes only)
+   * - R8
+     - A core reset of one bank clears its bit, and nothing told software
+       to set it again.
+     - medium
+     - Software writes ``CONTROL`` again after the sweep, and whenever it
+       finds ``core_reset_seen``, as step 1 of the procedure.
+     - ``swap_hold`` case, the bit written again after a core reset (seen to
+       fail on a model change only)
+   * - R9
+     - "``BATCH_COUNT`` keeps ``BATCH_LENGTH`` + 1" fails when
+       ``BATCH_LENGTH`` changes, and "``SOLVER_PAIR`` reads 128" when a
+       ``SWAP`` armed the swap.
+     - low
+     - The count that completed the batch, and the last run's values.
+     - ``swap_hold`` case, waits armed by the solver and by ``SWAP`` with
+       ``BATCH_LENGTH`` rewritten; fault ``batch_rechecked``
+   * - R10
+     - Older text said the first frame start with a swap armed takes it,
+       the ``SWAP`` row said "at the next frame start", no row covered a
+       ``swap_hold`` write meeting a frame start, and "behaves as release
+       1.5" ignored software that wrote bit 2 as 1.
+     - low
+     - All four corrected.
+     - none needed
+   * - R11
+     - Row 1 of the band table assumed that frame F + 1 starts late enough.
+     - low
+     - The row now says so.
+     - ``swap_hold`` case, a clear in the cycle of a one-beat frame's start
+       (seen to fail on a model change only)
+   * - R12
+     - The text did not say that an armed swap cannot be withdrawn.
+     - low
+     - Stated.
+     - ``swap_hold`` case, ``STATUS`` after ``SWAP`` and a refused
+       ``RELOAD``; faults ``swap_disarmed_by_swap``, ``reload_disarms``
+   * - R13
+     - A citation without its document and section, and an "it" that the
+       new sentence made ambiguous.
+     - low
+     - Corrected.
+     - none needed
+
+The review did not read the new RTL, run a simulation of 16 banks or the
+block's own bench. The band rests on arithmetic and on the single-bank
+latency that the bench checks.

@@ -1053,7 +1053,7 @@ all of them with one ring update:
    swaps at the next frame start.
 4. Set the bit again: shift the 16 ``CONTROL`` words with ``swap_hold`` set
    right after the release and update as soon as they are in. A bank whose
-   batch waited on the held swap can arm its next swap about 5,900 cycles
+   batch waited on the held swap can arm its next swap 5,891 cycles
    after the common frame start, and the 1,024 shifts of 16 words take
    about 5,430 cycles, so this leaves about 460 cycles.
 

@@ -385,8 +385,9 @@ but it only matters at a frame start that finds a swap armed.
 of a bank is then taken alone unless the bit is set again before it arms. A
 batch that waited on the held swap starts its solver right after the
 release (below), and if every mode falls back the solver writes pair 127
-and arms the next swap about 5,900 cycles later (23 cycles a mode when no
-lane read delays its tap writes). The chip therefore shifts the ring words
+and arms the next swap 5,891 cycles after the frame start that took the
+swap (23 cycles a mode and three more, when no lane read delays its tap
+writes); it can only come later. The chip therefore shifts the ring words
 that set the bit again right after the releasing update and updates as soon
 as they are in: at 16 banks that is 1,024 ring cycles, about 5,430 core
 cycles. With the release sent at least 6 cycles before F, the set takes

@@ -706,9 +706,11 @@ afterwards only to plant the faults below.
 The model follows the 1.6 register map by default, and keeps the 1.1 map
 (releases 1.1 to 1.5) by name. A held frame start keeps the swap armed, and a
 batch that completes under an armed swap keeps waiting, with no pass, until a
-frame start takes it. Eight self-tests were added, each seen to fail once on
-the wrong input named above it, and the ``CONTROL`` mask test now expects the
-1.6 read-back and was seen to fail on 1.1's. There are 41 in all.
+frame start takes it. The model also places a ``SWAP`` against a frame start
+and executes a register write cut by a ring reset (both below). Ten
+self-tests were added, each seen to fail once on the wrong input named above
+it, and the ``CONTROL`` mask test now expects the 1.6 read-back and was seen
+to fail on 1.1's. There are 43 in all.
 
 Cases
 ~~~~~
@@ -730,16 +732,24 @@ answers to a ``READ_REG`` of ``CONTROL`` and differ in bit 2 alone, and
 1.3 case, on a line changed next to a read-back, on a read-back that differs
 in another bit and on a wrong count of changed lines.
 
-A new scenario entry, ``RING_TIMED``, places the execute cycle of a
-``CONTROL`` write against the next frame start. The testbench shifts the
-command in and raises ``ring_update`` at the first ``ring_clk`` edge that lies
-at least 0.15 ns from every ``clk`` edge. ``S`` is then the first ``clk``
-edge after that ring edge, and the bench drives the frame start so that the
-input register samples it at ``S + 3 + a``. The model applies the write
-before that frame start for ``a`` of 0 or more and after it otherwise. With
-``+timed_write_edges=2`` or ``4`` in place of the specification's 3, the run
-fails (at the timed clear of ``a`` = 0 and of ``a`` = -1), so the bench's own
-placement is checked by the run.
+A scenario entry, ``RING_TIMED``, places the execute cycle of a ``CONTROL``
+write or a ``SWAP`` against the next frame start. The testbench shifts the
+command in and raises ``ring_update`` at the first ``ring_clk`` edge that
+lies at least 0.15 ns from every ``clk`` edge. ``S`` is then the first
+``clk`` edge after that ring edge, and the bench drives the frame start so
+that the input register samples it at ``S + 3 + a``. The model applies a
+write before that frame start for ``a`` of 0 or more and after it
+otherwise. A ``SWAP`` executed in the same cycle arms one edge later, so the
+model lets that frame start find it armed only for ``a`` of 1 or more. Any
+other command is rejected. With ``+timed_write_edges=2`` or ``4`` in place
+of the specification's 3, the run fails (at the timed clear of ``a`` = 0 and
+of ``a`` = -1), so the bench's own placement is checked by the run.
+
+A second entry, ``RING_CUT``, shifts a register write into the ring and
+holds ``ring_rst_n`` low, with or without an update just before. With the
+update, the ring reset acts at least two ring cycles after the update edge,
+long after the core copied the request, so the model executes the write and
+expects no result. Without it the write never reaches the core.
 
 The swap_hold run
 ~~~~~~~~~~~~~~~~~
@@ -747,12 +757,14 @@ The swap_hold run
 The sign-off bench takes twelve runs at most and already has twelve, so
 ``swap_hold`` follows ``tap_writes`` in the same simulation
 (``+test=tap_writes +then=swap_hold``), after a core reset, as ``sram_gate``
-follows ``core_reset``. ``+test=swap_hold`` runs it alone.
+follows ``core_reset``. ``+test=swap_hold`` runs it alone. It replays the
+generated case, then the directed release runs below
+(``+test=swap_release`` runs those alone).
 
 .. list-table::
    :header-rows: 1
 
-   * - part of ``swap_hold``
+   * - part of the ``swap_hold`` case
      - what it checks
    * - hold before a ``SWAP``
      - the bit set, then ``SWAP``, three frame starts on the old set with
@@ -765,8 +777,11 @@ follows ``core_reset``. ``+test=swap_hold`` runs it alone.
        set) that must leave the hold alone
    * - ``SWAP`` and ``RELOAD`` while held
      - ``RELOAD`` executed while held with no swap armed (shadow words read
-       back), ``SWAP`` with no swap armed and again with one armed, giving
-       one swap, and ``RELOAD`` refused while held and armed
+       back), ``SWAP`` with no swap armed and again with one armed, and
+       ``RELOAD`` refused, with ``STATUS`` read after each of the three and
+       after the next frame start. The defaults are changed before the
+       refused ``RELOAD``, so one that ran would show in the set taken
+       later. The clear then gives one swap for the two ``SWAP`` commands.
    * - timed writes
      - the hold cleared by a write executed in the cycle before a frame start
        (that frame takes the swap), in the cycle of it and in the cycle after
@@ -789,16 +804,161 @@ follows ``core_reset``. ``+test=swap_hold`` runs it alone.
        next frame start still held), then a core reset alone (after the
        sweep the bit is 0, no swap is armed and a new ``SWAP`` is taken at
        the next frame start)
+   * - hold after a core reset
+     - ``CONTROL`` written with the hold again and read back, ``SWAP``, two
+       frame starts on the old set with ``swap_armed`` read 1, and the swap
+       taken after the clear
+   * - timed ``SWAP``
+     - with the hold clear and a swap armed, a ``SWAP`` executed two cycles
+       before a frame start (that frame takes one swap, and the next keeps
+       the set) and in the cycle before it (that frame takes the swap, the
+       new arm stays and the next frame flips the sets back); with no swap
+       armed, the same two placements (taken at that frame start, or at the
+       next one)
+   * - clear in a one-beat frame
+     - the hold cleared by a write executed in the cycle of a one-beat
+       frame's frame start, that frame on the old set, and the swap taken by
+       a full frame that starts in the next cycle, and in a second trial
+       four cycles later
+   * - clear cut by a ring reset
+     - a ring reset right after the update of the clear (``CONTROL`` reads 0
+       and the next frame start takes the swap), and one before the update
+       (``CONTROL`` reads 0x4, the swap stays armed over a frame start and
+       is taken after a clear sent normally)
+   * - batches under a held swap, without a solved mode
+     - batches of two frames of zero POL values, whose runs fall back in
+       every mode (256 fallbacks each). The first run arms its swap while
+       held, and the next batch completes under it: ``BATCH_COUNT`` (2),
+       ``SOLVER_PAIR`` (128) and ``FALLBACK_COUNT`` (256) read during the
+       wait, ``BATCH_LENGTH`` rewritten to 5 and 0 with frames after 0 and
+       620 idle cycles starting no pass, and the lags read. Then
+       adaptation cleared and new defaults written during the wait, and the
+       release: the solver still runs, arms a swap with the new defaults in
+       every word and counts 512 fallbacks. Last, a batch that completes
+       under a swap armed by ``SWAP``, with ``BATCH_LENGTH`` rewritten to 3,
+       and its release.
 
 Every command pair and every ring result is compared with the model. The two
 tap sets differ throughout, and the generator fails unless every frame, but
-the two that stream during the solver run, gives other commands under the
-other set from its first pair on, so a frame start that takes or keeps the
-wrong set shows at its first beat. One solver run is needed, on a batch of
-one frame (``BATCH_LENGTH`` 0). On the RTL the run takes 180.8 us of
-simulated time (191,679 ``clk`` cycles) and 0.7 s in the simulator (``make
-swaphold-run``). In sign-off's Verilator build, ``tap_writes`` and
-``swap_hold`` together took 0.73 s for 226 us.
+those that stream during a solver run, gives other commands under the other
+set from its first pair on, so a frame start that takes or keeps the wrong set
+shows at its first beat. One run solves modes, on a batch of one frame
+(``BATCH_LENGTH`` 0), and three fall back in every mode.
+
+Directed release runs
+~~~~~~~~~~~~~~~~~~~~~
+
+The model has no cycle count for a solver run and cannot cut a command in
+flight, so three checks of the release are written in the testbench alone.
+Each starts from a core reset, with unity taps in set 0, half taps reloaded
+into set 1 and the quarter taps as the defaults. Every residual is +32767, so
+each command pair shows the set of its frame: 0x7FFF7FFF, 0x40004000 or
+0x20002000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it does
+   * - arm after the release
+     - A batch of one frame of zeros completes under a held swap, the hold
+       and adaptation are cleared, and a one-beat frame takes the swap and
+       starts the solver, whose modes all fall back. A second one-beat frame
+       at a distance of ``d`` cycles shows whether the solver's swap was
+       armed by then. The trials are bisected over ``d`` from 5,632 to
+       6,144, each from its own core reset, so every trial repeats the same
+       run. A probe before the arm can delay only a tap write of its own
+       cycle, whose arm then falls after the probe anyway, so the bisection
+       finds the arm's own edge. The run fails if the arm lies outside that
+       range or below 5,888 cycles (23 cycles for each of 256 modes).
+   * - hold set again before the arm
+     - The same release, and a ``CONTROL`` write of 0x4 timed to take
+       effect within the 24 edges before the measured arm. The one-beat
+       frame sampled at the arm's own edge, which took the swap in the
+       bisection, keeps the half taps, and so do two more frame starts with
+       ``swap_armed`` read 1, ``SOLVER_PAIR`` 128 and ``FALLBACK_COUNT``
+       256. The clear then gives the quarter taps.
+   * - release after a ring reset
+     - With the hold set and a swap armed, a ``READ_SRAM`` of ``u_acc_lo``
+       is updated 60 cycles after a full frame, so that it waits behind the
+       frame's statistics pass, and a ring reset cuts its handshake. One
+       ``NOP`` is completed, and then the clear is timed against a one-beat
+       frame at ``a`` = 0 (taken at that frame start) and at ``a`` = -1
+       (taken at the next). ``+release_nop=0`` leaves the ``NOP`` out.
+
+In ``make swaphold-run`` the bisection took nine trials and found the arm at
+5,891 cycles after the frame start that took the held swap, 3 cycles above
+23 cycles a mode. The specification's "about 5,900" is therefore 5,891 in
+RTL simulation. In the same run the hold set again took effect 24 edges
+before that arm and held the swap.
+
+On the RTL the run takes 421.6 us of simulated time (447,052 ``clk``
+cycles), in place of 180.8 us before these checks, and 1.0 s in the
+simulator (``make swaphold-run``). The case now takes about 280 us and the
+directed runs about 140 us.
+
+Review findings
+~~~~~~~~~~~~~~~
+
+The findings of the review of the specification's held swap (Design review,
+Release 1.6: the held swap) that need a test were covered from the revised
+section, before the RTL was read, as below. Line numbers are the
+testbench's, which count scenario entries from 0 without comments. Each test
+was seen to fail on the bad input named beside it, with its first failure in
+that test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - test
+     - seen to fail with
+   * - R1
+     - directed runs, arm after the release (5,891 cycles, at least 5,888)
+       and hold set again before the arm
+     - ``solver_arms_early`` (armed after 5,845 cycles); with
+       ``+test=swap_release``, ``hold_on_ring_swap_only`` (the probe at the
+       arm's edge takes the swap)
+   * - R2
+     - ``swap_hold`` lines 9678 to 10093, adaptation cleared during the wait
+     - ``start_needs_adapt`` (line 9952, ``solver_busy`` low after the
+       release)
+   * - R3
+     - lines 1560 to 1821 (two ``SWAP`` commands, one swap) and 6709 to
+       7772 (timed ``SWAP``)
+     - ``second_swap_kept`` (line 1691), ``swap_arms_late`` (line 6843),
+       ``swap_arms_early`` (line 7110)
+   * - R6
+     - directed run, release after a ring reset
+     - ``+release_nop=0`` (the frame start of ``a`` = 0 keeps the old set)
+   * - R7
+     - lines 8056 to 8595
+     - model change: a cut write never executed (line 8190), and one
+       executed without its update (line 8330)
+   * - R8
+     - lines 6308 to 6708
+     - model change: the first held swap after a core reset taken all the
+       same (line 6314)
+   * - R9
+     - lines 8877 to 9677 (swap armed by the solver) and 10094 to 10498
+       (armed by ``SWAP``)
+     - ``batch_rechecked`` (line 9531); model changes: ``SOLVER_PAIR``
+       (line 9139) or ``FALLBACK_COUNT`` (line 9141) cleared when the batch
+       completes
+   * - R11
+     - lines 7773 to 8055
+     - model change: a clear executed in the cycle of a frame start seen
+       only 8 cycles later (line 7779)
+   * - R12
+     - lines 1419 to 1559
+     - ``swap_disarmed_by_swap`` (line 1423), ``reload_disarms`` (line 1427)
+
+The ``SWAP``-armed wait of R9 repeats the checks of the solver-armed one, so
+a fault stops the run before it. It was seen to fail on ``batch_rechecked``
+and on the ``SOLVER_PAIR`` model change in a scratch case without the
+solver-armed checks. The model changes were scratch copies of the model
+whose cases were generated into the sources and run once with ``+test=swap_hold``;
+they are not kept.
 
 Faults
 ~~~~~~
@@ -816,9 +976,11 @@ read-back that lacks bit 2 alone, and every other run passes. It did:
 
 Given the 1.6 RTL in place of 1.3's, the target fails, as it should.
 
-``make swaphold-rtl-faults`` plants eleven faults in copies of the 1.6 RTL
+``make swaphold-rtl-faults`` plants 20 faults in copies of the 1.6 RTL
 (swaphold/plant_fault.py) and runs all 12 runs on each. It fails unless each
-fault makes some run end with BENCH FAIL. All eleven were caught.
+fault makes some run end with BENCH FAIL. All 20 were caught, in 3 min 10 s.
+The first eleven lie in the new logic, and the other nine in the logic that
+arms swaps, starts the solver and counts batches, around it.
 
 .. list-table::
    :header-rows: 1
@@ -859,14 +1021,43 @@ fault makes some run end with BENCH FAIL. All eleven were caught.
      - ``STATUS`` after the first held frame (line 408)
    * - hold taken one cycle late
      - ``tap_writes-swap_hold``
-     - timed clear in the cycle before a frame start (line 1950)
+     - timed clear in the cycle before a frame start (line 1956)
+   * - ``swap_arms_early``: ``SWAP`` arms one cycle early
+     - ``tap_writes-swap_hold``
+     - ``STATUS`` after a ``SWAP`` timed in the cycle before a frame start
+       (line 7110)
+   * - ``swap_arms_late``: ``SWAP`` arms one cycle late
+     - ``tap_writes-swap_hold``
+     - ``STATUS`` after a ``SWAP`` timed two cycles before a frame start
+       (line 6843)
+   * - ``second_swap_kept``: a ``SWAP`` while armed queues a second swap
+     - ``tap_writes-swap_hold``
+     - second frame after the clear (line 1691)
+   * - ``swap_disarmed_by_swap``: a ``SWAP`` while armed disarms
+     - ``tap_writes-swap_hold``
+     - ``STATUS`` after the second ``SWAP`` (line 1423)
+   * - ``reload_disarms``: a refused ``RELOAD`` disarms
+     - ``tap_writes-swap_hold``, ``solver_limits``, ``reload_solver``
+     - ``STATUS`` after the refused ``RELOAD`` (line 1427)
+   * - ``hold_on_ring_swap_only``: the solver's swap is never held
+     - ``tap_writes-swap_hold``
+     - the solver's swap held over frame starts (line 5101)
+   * - ``start_needs_adapt``: a waiting run needs ``adapt_enable``
+     - ``tap_writes-swap_hold``, ``core_reset-sram_gate``
+     - ``STATUS`` after the release with adaptation off (line 9952)
+   * - ``batch_rechecked``: a larger ``BATCH_LENGTH`` reopens the batch
+     - ``tap_writes-swap_hold``
+     - ``BATCH_COUNT`` after ``BATCH_LENGTH`` is rewritten (line 9531)
+   * - ``solver_arms_early``: the solver arms after pair 126
+     - ``tap_writes-swap_hold``, ``core_reset-sram_gate``
+     - the arm after the release, 5,845 cycles
 
 Results
 ~~~~~~~
 
 The figures below are from sign-off's lock, design, bench, coverage and
-mutant checks of goshawk_mfb-swaphold on the sources of this change
-(build/signoff/swaphold-ci).
+mutant checks of goshawk_mfb-swaphold on the sources of this change, with
+the checks of the review findings (build/signoff/swaphold-ci).
 
 .. list-table::
    :header-rows: 1
@@ -876,11 +1067,11 @@ mutant checks of goshawk_mfb-swaphold on the sources of this change
    * - design
      - 14 of 14 items, 12 runs
    * - bench
-     - all 12 runs pass, 10.5 s of simulation, 8 cycles of latency and 128
-       cycles a frame
+     - all 12 runs pass, 11.6 s of simulation (10.5 s before the checks of
+       the review findings), 8 cycles of latency and 128 cycles a frame
    * - coverage
-     - 98.66% of lines, 97.76% of branches; no uncovered line or branch is
-       in the new logic
+     - 98.66% of lines, 97.76% of branches, as before; no uncovered line or
+       branch is in the new logic
    * - mutants, all modules
      - 29 of 30 caught
    * - mutants, control logic
@@ -889,29 +1080,52 @@ mutant checks of goshawk_mfb-swaphold on the sources of this change
 The survivors are release 1.1's two, the redundant ``~solver_busy`` term of
 the statistics start and the lane gate's scan enable inverted. No mutant of
 the default draw lies in the new logic, so the faults above are what shows
-the run's reach there. ``make swaphold-bench`` passed all 12 runs on the 1.6
-RTL (8.7 s), and ``make swaphold-ci`` (model test, vectors, the
-``swap_hold`` run and the run on release 1.3's RTL) took 15 s.
+the run's reach there. In sign-off's bench the arm was again 5,891 cycles,
+and the hold set again took effect 14 edges before it. ``make
+swaphold-bench`` passed all 12 runs on the 1.6 RTL (12 s), and ``make
+swaphold-ci`` (model test, vectors, the ``swap_hold`` run and the run on
+release 1.3's RTL) took 20 s.
 
 Misses and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~
 
-* The timed writes check only the RTL's ideal clocks, where ``S`` is the
-  next ``clk`` edge. The band of the specification, a first stage that
-  samples in its aperture and the spread of ``S`` over 16 banks are not
-  simulated. Each placement is made once, at the phase of the two clocks
-  that the run happens to reach, and sign-off runs only seed 1.
-* The batch that waits under a held swap is armed by ``SWAP``, not by an
-  earlier solver run, so ``SOLVER_PAIR`` reads 0 there and not the 128 of a
-  run that armed the swap. Covering that needs a second solver run.
-* A ``CONTROL`` write cut by a ring reset is not tried with the hold. The
-  ``ring_reset`` run covers such writes for other registers.
+* The timed writes and ``SWAP`` commands check only the RTL's ideal clocks,
+  where ``S`` is the next ``clk`` edge. The band of the specification, a
+  first stage that samples in its aperture and the spread of ``S`` over 16
+  banks are not simulated. Each placement is made once, at the phase of the
+  two clocks that the run happens to reach, and sign-off runs only seed 1.
+  The hold set again before the arm took effect 14 edges before it in
+  sign-off's bench and 24 edges before it in ``make swaphold-run``.
+* The arm is one RTL figure for a run with no lane read in its way and no
+  solved mode. The bench does not simulate the chip's own sequence, in
+  which the set takes effect about 5,430 cycles after the release, 461
+  cycles before the measured arm.
+* The floor that the run asserts is 5,888 cycles, 23 cycles for each of 256
+  modes. The specification's rounded "about 5,900" is not a floor: the
+  measured 5,891 lies below it.
+* The ``NOP`` after a ring reset is shown to matter only by the failure
+  without it. The bench does not measure when the cut ``READ_SRAM`` ends.
+* R7, R8 and R11, and the ``SOLVER_PAIR`` and ``FALLBACK_COUNT`` reads of
+  R9, were seen to fail with model changes alone. No RTL fault in the list
+  reaches them first. The ``SWAP``-armed wait of R9 was seen to fail only
+  in a scratch case without the solver-armed checks, and the hold set again
+  before the arm only with ``+test=swap_release``, since an earlier part of
+  the chained run catches ``hold_on_ring_swap_only``.
+* ``RING_CUT`` is tried with the ring reset in the ring cycle after the
+  update and with no update at all. A reset that falls while the request
+  crosses into the core is left to the ``ring_reset`` run, which does not
+  hold a swap.
 * ``RING_TIMED`` takes only a ``CONTROL`` write that changes ``swap_hold``
-  alone, and the model rejects other uses.
+  alone, or a ``SWAP`` while the solver is idle, and the model rejects other
+  uses.
 * Three faults (reset value 1, hold inverted, hold stuck at 1) first show in
   ``tap_writes`` in the chained run, so that run does not say whether the
   ``swap_hold`` part alone would catch them. All three also fail release
   1.3's older runs.
-* The ``swap_hold`` run passed on the synthesized netlist from two random
-  starts (scratch runs, not a target). It was not run on the final netlist,
-  and sign-off's gate-level check was not part of these runs.
+* Before these checks were added, the ``swap_hold`` run passed on the
+  synthesized netlist from two random starts (scratch runs, not a target).
+  The added checks were not run on any netlist, and sign-off's gate-level
+  check was not part of these runs.
+* The ``swap_hold`` run grew from 180.8 us to 421.6 us of simulated time,
+  mostly in ring commands, which take about 716 ``clk`` cycles each, and in
+  the nine trials of the bisection.

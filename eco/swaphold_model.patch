@@ -17,18 +17,20 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
  }
  
  # A pass ends at most 9 + 16 + 528 cycles after its frame's last beat, so
-@@ -109,6 +111,10 @@
+@@ -109,6 +111,12 @@
  # so a background write has certainly taken effect by this many cycles.
  RING_WRITE_CYCLES = RING_REQUEST_CYCLES + 16
  
 +# A timed write takes effect at edge S + 3, and the testbench can have its
-+# frame start sampled from edge S + 1 on (an offset of -2).
++# frame start sampled from edge S + 1 on (an offset of -2). A SWAP executed
++# in the same cycle arms one edge later, at S + 4.
 +TIMED_OFFSETS = range(-2, 128)
++TIMED_SWAP_DELAY = 1
 +
  
  class ScenarioError(Exception):
      """The scenario makes an outcome depend on timing that is not certain."""
-@@ -183,7 +189,7 @@
+@@ -183,7 +191,7 @@
  
  class GoshawkModel:
  
@@ -37,7 +39,7 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
          self.register_map = RELEASES[release]
          self.cycle = 0
          self.commands = []
-@@ -278,6 +284,19 @@
+@@ -278,6 +286,19 @@
  
      def beat(self, valid, frame_start, data):
          """One clk cycle on the residual port. Returns a Command or None."""
@@ -57,7 +59,7 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
          if self.phase == "power_up":
              raise ScenarioError("residual port used before the first ring command")
          cycle = self.cycle
-@@ -362,14 +381,16 @@
+@@ -362,14 +383,16 @@
              if gap > PASS_UNSTARTED_CYCLES:
                  self.uncertain.add("accumulators")
  
@@ -78,7 +80,7 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
              self.solver_waiting = False
              self.solver_running = True
              self.solver_pair = 0
-@@ -640,6 +661,41 @@
+@@ -640,6 +663,65 @@
          self.cycle += RING_MIN_CYCLES
          return self._execute(word)
  
@@ -86,25 +88,34 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
 +        return self.background is not None and self.background.get("kind") != "timed"
 +
 +    def ring_timed(self, word, offset):
-+        """A CONTROL write placed against the next frame start.
++        """A CONTROL write or a SWAP placed against the next frame start.
 +
-+        offset counts edges from the edge at which the write takes effect to
-+        the edge that samples the frame start's beat. From 0 on the frame
-+        start sees the write, below 0 the next frame start is the first.
++        offset counts edges from the edge at which a register write takes
++        effect to the edge that samples the frame start's beat. A write that
++        changes swap_hold alone is seen by that frame start from offset 0 on.
++        A SWAP arms one edge later, so from offset 1 on that frame start
++        already finds it armed, and below that the frame start decides on
++        the swap that was armed before and the SWAP arms the next one.
 +        """
 +        self._check_no_background()
 +        self._settle()
 +        op = (word >> 44) & 0xF
 +        address = (word >> 32) & 0xFF
-+        if op != WRITE_REG or address != CONTROL:
-+            raise ScenarioError("a timed command must be a CONTROL write")
-+        changed = (word & self.register_map["control"]) ^ self.control
-+        if changed & ~(1 << SWAP_HOLD):
-+            raise ScenarioError("a timed CONTROL write may change swap_hold alone")
++        if op == SWAP:
++            if self.solver_running:
++                raise ScenarioError("a timed SWAP while the solver runs")
++            before = offset >= TIMED_SWAP_DELAY
++        elif op == WRITE_REG and address == CONTROL:
++            changed = (word & self.register_map["control"]) ^ self.control
++            if changed & ~(1 << SWAP_HOLD):
++                raise ScenarioError("a timed CONTROL write may change swap_hold alone")
++            before = offset >= 0
++        else:
++            raise ScenarioError("a timed command must be a CONTROL write or a SWAP")
 +        if offset not in TIMED_OFFSETS:
 +            raise ScenarioError("timed offset %d out of range" % offset)
 +        self.background = {"word": word, "cycle": self.cycle, "idle": 0, "result": None,
-+                           "kind": "timed", "before": offset >= 0}
++                           "kind": "timed", "before": before}
 +
 +    def _timed_pending(self):
 +        background = self.background
@@ -117,10 +128,25 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
 +        self._check_no_background()
 +        self._settle()
 +
++    def ring_cut(self, word, updated):
++        """A register write shifted into the ring and cut by a ring reset.
++
++        With the update sent just before the reset, the core has taken the
++        request before the reset acts and executes the write, and no result
++        comes back. Without the update the write never reaches the core.
++        """
++        self._check_no_background()
++        self._settle()
++        if (word >> 44) & 0xF != WRITE_REG:
++            raise ScenarioError("a command cut by a ring reset must be a register write")
++        self.cycle += RING_MIN_CYCLES
++        if updated:
++            self._execute(word)
++
      def ring_async(self, word):
          self._check_no_background()
          self._retire_writebacks()
-@@ -669,7 +725,8 @@
+@@ -669,7 +751,8 @@
          if index == COMMAND_LIMIT:
              return True
          if index == CONTROL:
@@ -130,7 +156,7 @@ diff -ruN a/model/goshawk_model.py b/model/goshawk_model.py
          return index == STATUS and data == 1 << COMMAND_CLAMPED
  
      def _setting_after(self, index, data):
-@@ -681,6 +738,8 @@
+@@ -681,6 +764,8 @@
          background = self.background
          if background is None:
              raise ScenarioError("join without a background command")
@@ -162,7 +188,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  
      # Seen to fail with the clear bits of release 1.1 set to 0x12, bits 1 and 4 alone.
      def test_error_data_clear_of_clamp_fields(self):
-@@ -558,5 +562,165 @@
+@@ -558,5 +562,196 @@
          self.assertEqual(status(model), (OK, 0x0))
  
  
@@ -271,7 +297,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +        model = two_set_model()
 +        for word in (command_word(WRITE_REG, address=CONTROL, data=0x6),
 +                     command_word(WRITE_REG, address=STATUS, data=0x4),
-+                     command_word(SWAP)):
++                     command_word(RELOAD)):
 +            with self.assertRaises(ScenarioError):
 +                copy.deepcopy(model).ring_timed(word, 0)
 +        with self.assertRaises(ScenarioError):
@@ -285,6 +311,37 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +            copy.deepcopy(model).beat(1, 0, 0)
 +        model.beat(1, 1, 0)
 +        self.assertEqual(model.ring_join(), (OK, 0))
++
++    # Seen to fail with TIMED_SWAP_DELAY at 0, so that a SWAP executed in the
++    # cycle before the frame start merges with the armed swap.
++    def test_timed_swap_against_the_frame_start(self):
++        for armed in (True, False):
++            for offset in (1, 0, -1):
++                model = two_set_model()
++                if armed:
++                    ring(model, SWAP)
++                model.ring_timed(command_word(SWAP), offset)
++                first = frame_set(self, saturated_frame(model, gap=20))
++                self.assertEqual(model.ring_join(), (OK, 0))
++                late = offset < 1
++                self.assertEqual(first, 0 if late and not armed else 1)
++                self.assertEqual(status(model), (OK, first << 8 | late << 9))
++                second = frame_set(self, saturated_frame(model, gap=20))
++                self.assertEqual(second, first ^ late)
++
++    # Seen to fail with the update flags of the two cuts swapped.
++    def test_write_cut_by_a_ring_reset(self):
++        model = two_set_model()
++        ring(model, WRITE_REG, address=CONTROL, data=0x4)
++        ring(model, SWAP)
++        model.ring_cut(command_word(WRITE_REG, address=CONTROL, data=0x0), False)
++        self.assertEqual(ring(model, READ_REG, address=CONTROL), (OK, 0x4))
++        self.assertEqual(frame_set(self, saturated_frame(model, gap=20)), 0)
++        model.ring_cut(command_word(WRITE_REG, address=CONTROL, data=0x0), True)
++        self.assertEqual(ring(model, READ_REG, address=CONTROL), (OK, 0x0))
++        self.assertEqual(frame_set(self, saturated_frame(model, gap=20)), 1)
++        with self.assertRaises(ScenarioError):
++            model.ring_cut(command_word(SWAP), True)
 +
 +    # Seen to fail with the rejected background write at 0x0, which leaves the hold clear.
 +    def test_background_write_keeps_the_hold(self):

@@ -153,13 +153,16 @@ swaphold-bench-faults: $(SWAPHOLD_SRC)/applied $(SWAPHOLD_DESIGN)
 	    | tee $(SWAPHOLD_OLD_RTL_DIR)/summary.txt; \
 	exit $$status
 
-# Faults in release 1.6's new logic
+# Faults in the held swap and the logic around it
 # Each fault of swaphold/plant_fault.py goes into a copy of the RTL under
 # build/swaphold/rtl-faults, and every run of the description runs on it.
 # Each fault needs a run that ends with BENCH FAIL, and no run may end
-# without a verdict.
+# without a verdict. The first eleven lie in release 1.6's new logic, the
+# others in the arming of swaps, the solver start and the batch count.
 SWAPHOLD_RTL_FAULTS := reset_value write_data_bit write_never write_any_register read_back_zero \
-    hold_inverted hold_stuck_0 hold_stuck_1 hold_on_arm_only hold_on_flip_only hold_one_cycle_late
+    hold_inverted hold_stuck_0 hold_stuck_1 hold_on_arm_only hold_on_flip_only hold_one_cycle_late \
+    swap_arms_early swap_arms_late second_swap_kept swap_disarmed_by_swap reload_disarms \
+    hold_on_ring_swap_only start_needs_adapt batch_rechecked solver_arms_early
 
 swaphold-rtl-faults: $(SWAPHOLD_SRC)/applied $(SWAPHOLD_DESIGN)
 	rm -rf $(SWAPHOLD_FAULT_DIR) && mkdir -p $(SWAPHOLD_FAULT_DIR)
