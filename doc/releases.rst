@@ -757,3 +757,79 @@ goshawk_mfb-1150, goshawk_mfb-lowpower, goshawk_mfb-spares,
 goshawk_mfb-metaltrial and goshawk_mfb-compact (30 passed each), and the
 project's own sign-off 24 of 24 for each. Its seven final DEFs equal the
 working tree's byte for byte.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with ``CONTROL.swap_hold`` (specification, Held
+swap (release 1.6)): while the bit is set an armed swap waits, so that a
+chip releases the swaps of its 16 banks in one frame with one ring update.
+It is made with release 1.5's spares and metal alone, so the chip keeps
+release 1.5's slot, LEF and base layers (doc/eco.rst, Release 1.6; run
+L89). The specification was reviewed before the RTL patch (design review,
+Release 1.6). Its sign-off configuration is ``goshawk_mfb-swaphold``: the
+locked limits, a frozen table that keeps release 1.5's ports, pins, pin
+order, outline and base layers, and goals of at most 31,500 um2 of die,
+28.0 mW, and no cell added, removed, resized or moved.
+
+.. list-table:: Release 1.6 against its targets (L89)
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - 1.5 (L87)
+     - 1.6
+   * - cells added, removed, resized, moved
+     - 0
+     - -
+     - 0, 0, 0, 0 (six spares connected, 29 nets with new wires)
+   * - ports, pins, pin order, outline, base layers
+     - release 1.5's
+     - -
+     - frozen check passes; LEF byte for byte release 1.5's
+   * - setup slack, ``func``, at SS / TT / FF
+     - 0 ps
+     - +59.7 / +293.6 / +402.0 ps
+     - +59.7 / +293.6 / +402.1 ps
+   * - hold slack, at FF / TT / SS
+     - 0 ps
+     - +21.9 / +31.6 / +49.3 ps
+     - the same
+   * - worst path through the new logic, setup at SS, hold at FF
+     - 0 ps
+     - -
+     - +138.5 ps (``CONTROL`` write to the hold flop), +58.7 ps (the
+       flop's chain link)
+   * - power on the workload at TT, static drop VDD / VSS
+     - 28.0 mW, 2%
+     - 23.119 mW, 1.171% / 0.788%
+     - 23.120 mW, 1.171% / 0.788%
+   * - DRC
+     - 0 judged markers
+     - 66 of 330 windows, default draw (L87)
+     - 66 of 330 windows, default draw, 7 of the 16 that the change
+       touches, 0 judged markers (L89)
+
+``make swaphold-final`` builds the release in release 1.5's folder, ``make
+swaphold-views`` its views, ``make swaphold-compare`` compares its GDS and
+timing models with release 1.5's, and ``make swaphold-layout-picture``
+draws it. In CI, ``make swaphold-ci`` runs the model test, the cases, the
+``swap_hold`` run and the run on release 1.3's RTL.
+
+Open in release 1.6, besides release 1.5's items (which stand, since the
+base layers are release 1.5's) and those of 1.3 and 1.4 on the RTL, bench
+and SRAM gates:
+
+* The band of the specification rests on its arithmetic and on the
+  single-bank latency that the bench checks with ideal clocks. Sixteen
+  banks, clock skew between them and a synchronizer that samples in its
+  aperture are not simulated (design review R4, R5).
+* After a release the chip has about 460 cycles to set ``swap_hold`` again
+  before a waiting batch whose modes all fall back can arm the next swap
+  (R1). A chip with a slower ring has less.
+* The write of ``adapt_enable`` and ``clamp_enable`` lost 152 ps of its
+  setup slack to the new load on its select nets, and keeps 158 ps.
+* The reset four-state run never sets ``swap_hold``; the bench's runs on the
+  final netlist do (sign-off's gatesim).
+* DRC ran on sign-off's default draw alone: 66 of 330 windows, 7 of the
+  16 that the metal change touches.

@@ -128,7 +128,8 @@ block's worst.
 Sign-off
 --------
 
-``signoff run signoff/goshawk_mfb-swaphold.toml -j 8`` (21 minutes) passed
+The first whole sign-off, ``signoff run signoff/goshawk_mfb-swaphold.toml
+-j 8`` (21 minutes, with the first version of the ``swap_hold`` case), passed
 every check but ``record``, which fails until the configuration has a row in
 runs/signoff.csv:
 
@@ -144,6 +145,22 @@ runs/signoff.csv:
    PASS  drc          3 of 3 items passed, 1178 s
    PASS  goals        9 of 9 items passed, 0 s
    SIGNOFF FAIL goshawk_mfb-swaphold (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+With the review's tests in the case, ``make swaphold-signoff
+SIGNOFF_ARGS=--record`` (33 minutes beside two DRC draws) signed the same
+layout off and wrote its row of runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 177 s
+   PASS  equiv        6 of 6 items passed, 181 s
+   PASS  slack        36 of 36 items passed, 193 s
+   PASS  bench        16 of 16 items passed, 1632 s
+   PASS  gatesim      24 of 24 items passed, 1747 s
+   PASS  mutants      2 of 2 items passed, 1946 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=23.12 period_ns=0.943 setup_slack_ns=0.059677 hold_slack_ns=0.021889 ...
+   SIGNOFF PASS goshawk_mfb-swaphold: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 .. list-table:: Release 1.6 (L89) against release 1.5 (L87)
    :header-rows: 1
@@ -189,10 +206,11 @@ runs/signoff.csv:
      - 66 of 330 windows, 0 judged (33,057 markers in stock rules)
    * - bench, coverage, mutants of the draw
      - 12 runs, 98.66% / 97.76%, 29 of 30 and 19 of 20
-     - 12 runs, 98.66% / 97.76%, 30 of 30 and 20 of 20
+     - 12 runs, 98.66% / 97.76%, 29 of 30 and 19 of 20 (the first run: 30
+       of 30 and 20 of 20)
 
-The mutant draw of this run caught every mutant; the draw depends on the
-RTL, and release 1.1's two survivors were not drawn. The SRAM gate figures
+The record run's mutants leave release 1.1's two survivors; the first run's
+draw caught every mutant. The SRAM gate figures
 of 1.6 come from ``spares/report_paths.tcl`` on L89's extraction.
 
 ``make swaphold-own-signoff`` passes 24 of 24 items on the database: the

@@ -104,3 +104,18 @@ goshawk_mfb-spares,setup_slack_ns,0.066604
 goshawk_mfb-spares,synth_cells,35223
 goshawk_mfb-spares,timed_endpoints,28920
 goshawk_mfb-spares,wire_length_um,579557
+goshawk_mfb-swaphold,bench_frame_cycles,128
+goshawk_mfb-swaphold,bench_latency_cycles,8
+goshawk_mfb-swaphold,cell_area_um2,6326.8
+goshawk_mfb-swaphold,core_area_um2,30024.9
+goshawk_mfb-swaphold,die_area_um2,31431.4
+goshawk_mfb-swaphold,excepted_endpoints,348
+goshawk_mfb-swaphold,exceptions,12
+goshawk_mfb-swaphold,hold_slack_ns,0.021889
+goshawk_mfb-swaphold,max_delays_ns,0.943
+goshawk_mfb-swaphold,period_ns,0.943
+goshawk_mfb-swaphold,power_mw,23.1197
+goshawk_mfb-swaphold,setup_slack_ns,0.059677
+goshawk_mfb-swaphold,synth_cells,35224
+goshawk_mfb-swaphold,timed_endpoints,28922
+goshawk_mfb-swaphold,wire_length_um,600182
