@@ -743,7 +743,8 @@ SRAM gates:
 * Global routing ends 2 tracks over on 2 edges, in lane 1's multipliers
   east of the operand block, which every layout of the outline shows as its
   tightest area. The aim of none is not met.
-* DRC was run on sign-off's default draw alone: 66 of the die's 330 windows.
+* DRC was run on sign-off's default draw alone at release: 66 of the die's
+  330 windows (L90 later checked 231).
 * The metal-only flow has not been tried on release 1.5. Its LEF is new, so
   the chip needs a slot of its own for it.
 * The ECO's hold margin of 20 ps is release 1.5's alone; its sign-off read
@@ -806,9 +807,9 @@ order, outline and base layers, and goals of at most 31,500 um2 of die,
      - 23.120 mW, 1.171% / 0.788%
    * - DRC
      - 0 judged markers
-     - 66 of 330 windows, default draw (L87)
-     - 66 of 330 windows, default draw, 7 of the 16 that the change
-       touches, 0 judged markers (L89)
+     - 231 of 330 windows in 17 draws (L90)
+     - 206 of 330 windows in 11 draws, all 16 that the change touches,
+       0 judged markers (L90)
 
 ``make swaphold-final`` builds the release in release 1.5's folder, ``make
 swaphold-views`` its views, ``make swaphold-compare`` compares its GDS and
@@ -831,5 +832,6 @@ and SRAM gates:
   setup slack to the new load on its select nets, and keeps 158 ps.
 * The reset four-state run never sets ``swap_hold``; the bench's runs on the
   final netlist do (sign-off's gatesim).
-* DRC ran on sign-off's default draw alone: 66 of 330 windows, 7 of the
-  16 that the metal change touches.
+* DRC checked 206 of 330 windows of 1.6 and 231 of 1.5 (L90). Window
+  (8, 5), which a net that the router moved crosses with unchanged wires,
+  is reached by none of 43 probed draws and stays unchecked.

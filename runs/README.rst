@@ -998,6 +998,16 @@ the tracks over the capacity for each draw, and setup and hold are draw 1's.
      - 0
      - 19,542
      - 45,643
+   * - L90
+     - DRC draws on the GDS of L87 and L89 (`l90_drc_draws.rst`)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 L12 repeats L10 from the floorplan on, at 8 threads, with the tree's options
 moved into the tools' make include: its final DEF is equal to L10's byte for
