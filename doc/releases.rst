@@ -835,3 +835,11 @@ and SRAM gates:
 * DRC checked 206 of 330 windows of 1.6 and 231 of 1.5 (L90). Window
   (8, 5), which a net that the router moved crosses with unchanged wires,
   is reached by none of 43 probed draws and stays unchecked.
+
+The release commit of 1.6 is 2e29942, tag ``v1.6``. A fresh clone of it
+beside the locked limits, with an empty build folder and HOME unset, ran
+``make signoff SIGNOFF_ARGS=--release`` in 191 minutes 43 seconds (L91), beside CI and
+DRC draws: ``SIGNOFF PASS`` for goshawk_mfb (29 passed) and the six other
+configurations and the trial (30 passed each), and the project's own
+sign-off 24 of 24 for each. Its eight final DEFs equal the working tree's
+byte for byte.

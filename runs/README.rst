@@ -1008,6 +1008,17 @@ the tracks over the capacity for each draw, and setup and hold are draw 1's.
      - -
      - -
      - -
+   * - L91
+     - release run of 1.6 from a clean clone of 2e29942, with 1.0 to 1.5 and
+       the metal-only trial (`l91_release_signoff.rst`)
+     - GDS, whole sign-off of every configuration
+     - as L89
+     - 0
+     - -
+     - as L89
+     - 0
+     - 19,542
+     - 45,643
 
 L12 repeats L10 from the floorplan on, at 8 threads, with the tree's options
 moved into the tools' make include: its final DEF is equal to L10's byte for
@@ -1018,7 +1029,7 @@ cells and 6,243 registers as L2's, its DEF was equal to L12's byte for byte
 and its GDS to L18's shape for shape. L2 to L22 share L2's netlist.
 
 The speed grade's final layout is L69; L71 and L73 rebuilt it with the same
-DEF. Release 1.3's final layout is L74; L76 signed it off and L77 rebuilt it with the same DEF. Release 1.4's final layout is L78; L80 signed it off, and L81 and L82 rebuilt it with the same DEF. Release 1.5's final layout is L87, signed off in the same run; L88 rebuilt it from a clean clone with the same DEF. Release 1.6's final layout is L89, made from L87's database by the metal-only stage.
+DEF. Release 1.3's final layout is L74; L76 signed it off and L77 rebuilt it with the same DEF. Release 1.4's final layout is L78; L80 signed it off, and L81 and L82 rebuilt it with the same DEF. Release 1.5's final layout is L87, signed off in the same run; L88 rebuilt it from a clean clone with the same DEF. Release 1.6's final layout is L89, made from L87's database by the metal-only stage; L91 rebuilt it from a clean clone with the same DEF.
 
 The final layout is L65; L66 rebuilt it from a clean clone of the release
 commit with the same DEF. Sign-off's own timing of it, on its extraction at all
