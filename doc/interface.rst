@@ -63,7 +63,8 @@ Ports
      - 1
      - south
      -
-     - ring clock, 5 ns, asynchronous to ``clk``
+     - ring clock, 5 ns at the fastest, asynchronous to ``clk``. It may stop
+       or run slower at any time outside a ring reset.
    * - ``ring_rst_n``
      - in
      - 1
@@ -261,11 +262,14 @@ Command word
        1.6, the next one with ``swap_hold`` at 0)
      - 0
 
-Operations 9 to 15 end with ``ERROR``, as do a segment above 7, a target above
-6, a history word address above 63, an unknown register (0x0E and above from
-release 1.1, 0x0D and above in release 1.0) and a write to a read-only
-register. A command that ends with ``ERROR`` or ``REFUSED`` changes
-nothing.
+Operations 9 to 15 end with ``ERROR``. So do a segment above 7 in
+``READ_STAGE`` and ``WRITE_STAGE``, a target above 6 or a history word address
+above 63 in ``READ_SRAM`` and ``WRITE_SRAM``, and an unknown register (0x0E and
+above from release 1.1, 0x0D and above in release 1.0) or a write to a
+read-only register in ``READ_REG`` and ``WRITE_REG``. An operation ignores the fields that it
+does not use. A command that ends with ``ERROR`` or ``REFUSED`` changes
+nothing. A command that ends with ``ERROR``, ``REFUSED`` or ``ABORTED``
+returns data 0.
 
 .. list-table::
    :header-rows: 1
@@ -345,14 +349,16 @@ Capture word
      - zero
 
 A capture clears ``result_new`` and ``update_ignored`` after loading them. If a
-result arrives at the same edge, ``result_new`` stays set. After a ring reset
+result arrives at the same edge, ``result_new`` stays set, and an update
+ignored at the edge of a capture shows in the next capture. After a ring reset
 the result data and code read zero.
 
 Registers
 ---------
 
 Register accesses are executed in the core domain. Fields not listed read zero
-and ignore writes.
+and ignore writes. A ``READ_REG`` returns the register as it stands in its
+execute cycle, the cycle in which a write would be executed.
 
 .. list-table::
    :header-rows: 1

@@ -459,7 +459,8 @@ cycles) and both pairs are on the same half. The lane read then wins: the
 write-back is dropped, ``frame_error`` is set and ``FRAME_ERROR_COUNT`` is
 incremented, and the word keeps its older content. For example, a frame of one
 beat followed after seven idle cycles by a full frame makes pair 0's write-back
-meet the new frame's first read.
+meet the new frame's first read. A lane read that comes before the write-back
+of the same word reads the older content.
 
 A frame that does not reach pair 127 starts no statistics pass.
 
@@ -468,7 +469,10 @@ Statistics
 
 With ``CONTROL.adapt_enable`` set, a statistics pass follows every frame whose
 pair 127 has been written back, unless the current batch is complete or the
-solver is running. For each mode ``m`` the pass adds::
+solver is running. Whether a pass follows is decided in the cycle of the
+pair-127 write-back, from ``adapt_enable``, the batch and the solver as they
+stand then. A pass updates the modes in ascending order. For each mode ``m``
+the pass adds::
 
     acc[m][k] += pol_m[n] * pol_m[n-k]        k = 0 .. 6
 
@@ -493,7 +497,8 @@ two-cycle floor. The cell count of trial synthesis is recorded in runs/.
 The pass starts within 16 cycles of the write-back of pair 127. A frame start
 accepted before that write-back, that is after at most 7 idle cycles following
 the frame's last beat, stops the pass before it starts: no mode is updated,
-``stats_overrun`` is set and the pass does not count. A frame start
+``stats_overrun`` is set within 4 cycles of the pair-127 write-back and the
+pass does not count. A frame start
 accepted while a pass runs stops it: the pass finishes the pair whose history
 it has read, sets ``stats_overrun`` and does not count. The modes that it did
 not reach miss that frame, which the solver tolerates because its result does
@@ -601,14 +606,14 @@ access, whether its clock runs (release 1.0 to 1.2) or is stopped by its gate
      - init sweep, statistics or solver (never both at once), ring
 
 Every arbiter decides from the valid of the input register, which drives the
-lane read address, so a lower requester is granted only in a cycle with no
-lane read. A requester that is not granted holds its request and waits. Lane
-reads of ``u_taps`` happen on every accepted beat, so tap writes go only into
-idle cycles of the input register, including gaps within a frame. The solver
-and ``RELOAD`` write only the shadow set, so a write of theirs that is pending
-across a frame's first beat, last beat or a gap never changes the taps of that
-frame. A ring write into the active set changes the taps of the beats that read
-that word after the write.
+lane read address, so a lower requester is granted only in a cycle with no lane
+read of its macro. A requester that is not granted holds its request and waits.
+Lane reads of ``u_taps`` happen on every accepted beat, so tap writes go only
+into idle cycles of the input register, including gaps within a frame. The
+solver and ``RELOAD`` write only the shadow set, so a write of theirs that is
+pending across a frame's first beat, last beat or a gap never changes the taps
+of that frame. A ring write into the active set changes the taps of the beats
+that read that word after the write.
 
 The four history macros share one registered 256-bit write-data bus, and
 the two macros of each column (``u_hist_a0`` with ``u_hist_b0``, ``u_hist_a1``
@@ -676,8 +681,8 @@ A core reset clears the lanes, the input stage, the statistics and solver
 state, the command executor, the configuration registers (to their reset
 values) and the status, and then sets ``core_reset_seen``. Commands in flight
 in the lanes are lost and ``cmd_valid`` is low from the reset until new beats
-come through. The init sweep follows. Residual beats during the reset and the
-sweep are dropped and set ``input_dropped``.
+come through. The init sweep follows. Residual beats during the reset are
+dropped, and those during the sweep are dropped and set ``input_dropped``.
 
 The result word and the ring node are not reset. Until the sweep ends, the core
 neither writes the result word nor raises the acknowledge, so a result that
@@ -685,7 +690,10 @@ the ring is still copying can never change under it. At the end of the sweep:
 
 * If the request has been high without a break since the sweep's fourth cycle,
   it may have been executed before the reset. It is answered with result code
-  ``ABORTED`` and not executed.
+  ``ABORTED`` and not executed. With ``R`` the first ``clk`` edge that samples
+  ``rst_n`` high, a request that the first stage of its synchronizer takes at
+  ``R + 3`` or earlier, and that stays high, is answered ``ABORTED``. One taken
+  at ``R + 4`` or later is executed.
 * A request that rose after that point is executed normally.
 * If the request is low, nothing is done.
 
