@@ -815,7 +815,9 @@ order, outline and base layers, and goals of at most 31,500 um2 of die,
 swaphold-views`` its views, ``make swaphold-compare`` compares its GDS and
 timing models with release 1.5's, and ``make swaphold-layout-picture``
 draws it. In CI, ``make swaphold-ci`` runs the model test, the cases, the
-``swap_hold`` run and the run on release 1.3's RTL.
+``swap_hold`` run and the run on release 1.3's RTL, and sign-off's lock,
+design, bench, coverage and mutant groups on ``goshawk_mfb-swaphold``, so
+that every run of the bench goes on release 1.6's RTL.
 
 Open in release 1.6, besides release 1.5's items (which stand, since the
 base layers are release 1.5's) and those of 1.3 and 1.4 on the RTL, bench

@@ -189,5 +189,11 @@ swaphold-rtl-faults: $(SWAPHOLD_SRC)/applied $(SWAPHOLD_DESIGN)
 	    || { echo "swaphold-rtl-faults: faults not caught are listed above"; exit 1; }
 	@echo "swaphold-rtl-faults: $(words $(SWAPHOLD_RTL_FAULTS)) faults caught"
 
+# Sign-off's groups that need only the sources, on release 1.6's description:
+# every run of the bench on release 1.6's RTL, its coverage and its mutants
+.PHONY: swaphold-signoff-ci
+swaphold-signoff-ci: $(SWAPHOLD_SRC)/applied $(SWAPHOLD_DESIGN) swaphold-vectors
+	signoff run $(SWAPHOLD_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/swaphold-ci
+
 # What CI runs of release 1.6's verification
-swaphold-ci: swaphold-model-test swaphold-vectors swaphold-run swaphold-bench-faults
+swaphold-ci: swaphold-model-test swaphold-vectors swaphold-run swaphold-bench-faults swaphold-signoff-ci
