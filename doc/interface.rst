@@ -521,6 +521,8 @@ Where requests meet
      - the read wins, the write waits for a cycle without a beat
    * - ring SRAM access and any other requester on its macro
      - the other requester wins, the ring access waits
+   * - ring access to ``u_acc_lo`` or ``u_acc_hi`` and a statistics pass
+     - the ring access waits until the pass ends (``stats_busy`` low)
    * - statistics pass and a frame start
      - the pass stops after its current pair, ``stats_overrun`` is set
    * - ring ``RELOAD`` or ``SWAP`` and the solver

@@ -497,8 +497,8 @@ two-cycle floor. The cell count of trial synthesis is recorded in runs/.
 The pass starts within 16 cycles of the write-back of pair 127. A frame start
 accepted before that write-back, that is after at most 7 idle cycles following
 the frame's last beat, stops the pass before it starts: no mode is updated,
-``stats_overrun`` is set within 4 cycles of the pair-127 write-back and the
-pass does not count. A frame start
+``stats_busy`` stays low, ``stats_overrun`` is set within 4 cycles of the
+pair-127 write-back and the pass does not count. A frame start
 accepted while a pass runs stops it: the pass finishes the pair whose history
 it has read, sets ``stats_overrun`` and does not count. The modes that it did
 not reach miss that frame, which the solver tolerates because its result does
@@ -608,12 +608,14 @@ access, whether its clock runs (release 1.0 to 1.2) or is stopped by its gate
 Every arbiter decides from the valid of the input register, which drives the
 lane read address, so a lower requester is granted only in a cycle with no lane
 read of its macro. A requester that is not granted holds its request and waits.
-Lane reads of ``u_taps`` happen on every accepted beat, so tap writes go only
-into idle cycles of the input register, including gaps within a frame. The
-solver and ``RELOAD`` write only the shadow set, so a write of theirs that is
-pending across a frame's first beat, last beat or a gap never changes the taps
-of that frame. A ring write into the active set changes the taps of the beats
-that read that word after the write.
+A ring access to ``u_acc_lo`` or ``u_acc_hi`` waits for as long as a statistics
+pass runs (``stats_busy``), because the pass reads each word one step before it
+writes the word back. Lane reads of ``u_taps`` happen on every accepted beat,
+so tap writes go only into idle cycles of the input register, including gaps
+within a frame. The solver and ``RELOAD`` write only the shadow set, so a write
+of theirs that is pending across a frame's first beat, last beat or a gap never
+changes the taps of that frame. A ring write into the active set changes the
+taps of the beats that read that word after the write.
 
 The four history macros share one registered 256-bit write-data bus, and
 the two macros of each column (``u_hist_a0`` with ``u_hist_b0``, ``u_hist_a1``
