@@ -448,7 +448,9 @@ Misses and weaknesses
   ports. Only ``u_taps`` shows the data. The checker compares the read data
   of all seven.
 * A ring write to an accumulator macro followed at once by another access
-  was not reached: the pass takes every cycle while it runs.
+  was not reached. Up to release 1.6 a pass leaves a few cycles without a
+  request, in which the ring is granted, and no test of release 1.3 places
+  a write there. From release 1.7 the ring waits for the whole pass.
 * ``scan_en`` held high is simulated on the RTL only, where it does nothing
   but open the gates. All 24 checker runs pass with it, so opening the gates
   changes no function. The RTL has no scan multiplexers and ``scan_out`` is
@@ -470,7 +472,8 @@ Misses and weaknesses
 * The survivors of the seed 2 and seed 3 draws listed above lie in release
   1.0's logic and were not answered. The ring's share of the accumulators
   against the solver (seed 2) is near the new tests but needs a ring read in
-  the very cycle of a solver access, which no test here can place.
+  the very cycle of a solver access, which no test of release 1.3 can place
+  (release 1.7 adds one).
 * The gate's timing, its cell size and the power figures in the
   specification are not checked by any simulation here.
 
@@ -1129,3 +1132,315 @@ Misses and weaknesses
 * The ``swap_hold`` run grew from 180.8 us to 421.6 us of simulated time,
   mostly in ring commands, which take about 716 ``clk`` cycles each, and in
   the nine trials of the bisection.
+
+Release 1.7: the statistics mend
+--------------------------------
+
+A statistics pass reads the lags of a mode in one step and writes them back
+one step later. Up to release 1.6 the accumulator arbiter let a ring access
+into ``u_acc_lo`` or ``u_acc_hi`` in any cycle without a statistics request,
+and a pass leaves a few such cycles: the one after the read of mode 0, the
+one after the read of the last mode that it updates, and a step that stalls
+on the history fetch after its accumulator access was granted. A ring write
+granted in one of them lands between the read and the write of a mode, and
+the pass then writes the old lags plus its products over it, so the word
+is lost. Release 1.7 lets the ring into either macro only while no pass runs
+(``stats_busy`` low). It also keeps ``stats_busy`` low for a pass that a
+frame start stops before it starts, which earlier releases raised for a
+cycle.
+
+The model, the case generator and the testbench were changed from the
+specification's sections Statistics and Memory access and arbitration and
+the interface specification's Where requests meet. Their patches,
+eco/statsfix_model.patch, eco/statsfix_tests.patch and
+eco/statsfix_tb.patch, apply after the RTL patch to a copy of release 1.6's
+sources (``make statsfix-sources``, build/statsfix/src). Release 1.6's RTL
+was probed in simulation to find where its free cycles fall, so that the
+tests below reach them, and the mended RTL was read to plant the faults.
+
+Model and cases
+~~~~~~~~~~~~~~~
+
+The model follows the rules of release 1.7 by default and keeps those of
+release 1.6 by name. A ``READ_SRAM`` or ``WRITE_SRAM`` of an accumulator
+macro that is sent after a frame's last beat while the pass may run is
+executed after the pass. A placed command (below) is taken as follows, with
+``W`` the edge of the frame's pair-127 write-back:
+
+* an accumulator access executed more than 16 cycles after ``W`` finds the
+  pass running or done and lands after it, also when a frame start stops
+  the pass;
+* one executed earlier may land before the pass starts, so the word that it
+  wrote or read holds one of two values, which differ by that pass's
+  products of the mode, and the model carries both through later passes;
+* a read of ``STATUS`` in the frame whose start stopped the pass before it
+  started reads ``stats_busy`` 0, and ``stats_overrun`` either way up to 3
+  cycles after ``W``.
+
+Every other ring command while a pass may run still raises
+``ScenarioError``, and so do these under release 1.6's rules. A whole
+accumulator word written by the ring is certain again after a stopped pass
+left the others open. Eight self-tests were added, each seen to fail once on
+the wrong input named above it, and there are 51 in all.
+
+With release 1.6's rules the generator writes release 1.6's 22 case files
+byte for byte, and with the 1.1 map release 1.3's 20. The committed cases
+are release 1.6's files unchanged and two new cases, ``ring_behind_pass``
+and ``unstarted_pass``. ``make statsfix-vectors`` checks all of this. It was
+seen to fail on a changed line of a committed case, on a new case file
+missing and on a release 1.6 case that the 1.6 rules no longer match.
+
+The scenario entry ``RING_PLACED`` shifts a command into the ring and
+raises the update so that the executor copies it at a chosen edge counted
+from the next frame start, with the update free to fall while the frame
+streams. The testbench works the ring edge out ahead from the two clocks'
+periods, takes the first one at least 0.15 ns from every ``clk`` edge, and
+fails if the update reaches the core at another edge (seen to fail with
+the expected edge moved by one). An ``EXPECT`` may now give two values, and
+all the segments of one staging word must then take the same one (seen to
+fail with the two values swapped in one segment). Both new runs also passed
+with the seeds 2, 3, 4, 5, 7 and 11, whose ring clocks differ in period and
+phase.
+
+The new runs
+~~~~~~~~~~~~
+
+The bench takes twelve runs at most, so ``ring_behind_pass`` follows
+``short_frames`` (``+test=short_frames +then=ring_behind_pass``) and
+``unstarted_pass`` follows ``adapt``, each after a core reset. ``+test=NAME``
+runs either alone. In ``ring_behind_pass`` seven frames without passes give
+every lag a history, and every word is written with a random value of its
+own and read back whole. Release 1.6's column is the outcome of each part in
+a scratch copy of the case that holds that part alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of ``ring_behind_pass``
+     - what it checks
+     - release 1.6
+   * - writes to the last mode
+     - ``WRITE_SRAM`` of ``u_acc_hi`` 255 executed at ``W + 300``, with the
+       pass near mode 148, and of ``u_acc_lo`` 255 at ``W + 20``, ``W + 250``
+       and ``W + 500``: the word reads back as the staging word
+     - all four lost
+   * - a write to a middle mode
+     - ``u_acc_hi`` 128 at ``W + 100``: the staging word
+     - passes
+   * - a read of the last mode
+     - ``READ_SRAM`` of ``u_acc_hi`` 255 at ``W + 100``: the lags after the
+       pass
+     - the lags before the pass
+   * - commands sent after the frame
+     - a ``WRITE_SRAM`` and, after the next frame, a ``READ_SRAM`` of
+       ``u_acc_lo`` 255 sent as ``RING`` right after the last beat, which
+       execute about 340 cycles after ``W``
+     - write lost, read gives the lags before the pass
+   * - a read beside the solver
+     - ``BATCH_LENGTH`` set so that the pass completes the batch, and a
+       ``READ_SRAM`` of ``u_acc_lo`` 255 at ``W + 519``, whose access meets
+       the solver's clear of mode 0 in the next cycle. After the solver run
+       modes 0, 1 and 255 read zero in both macros.
+     - passes
+   * - writes to mode 0
+     - ``u_acc_lo`` 0 at ``W - 2``, both macros at ``W + 2`` and ``W + 3``:
+       the staging word or the staging word plus the pass's products of
+       mode 0
+     - ``W - 2`` passes, the four others lost
+   * - a stopped pass
+     - ``u_acc_hi`` 44 at ``W + 20`` and a one-beat frame 100 idle cycles
+       after the last beat, which stops the pass in mode 45: the staging
+       word, then ``BATCH_COUNT`` and ``STATUS``
+     - lost
+
+``unstarted_pass`` sends a full frame and, after 0 to 7 idle cycles, the next
+one, whose start stops the pass before it starts. A placed ``READ_REG`` of
+``STATUS`` is executed in the cycle after ``W`` and, in a second trial, in
+the cycle after that, 16 trials in all. ``STATUS`` must read 0 or 0x4
+(``stats_busy`` low), the next ``READ_REG`` must read 0x4, and the next
+frame's pass completes each time. ``BATCH_COUNT`` (16) and the lags of modes
+0, 101 and 255 then show that only those passes counted and added. Last,
+frame starts after 8, 9 and 10 idle cycles stop the pass once it has
+started. After 8 the frame's first lane read holds the history, so the pass
+has fetched no pair, and it must end at once all the same: ``STATUS`` reads
+0x4 after the next frame's pass, and ``BATCH_COUNT`` counts that pass.
+
+In ``make statsfix-run`` the write at ``W - 2`` landed before the pass (the
+staging word plus the products) and the writes at ``W + 2`` and ``W + 3``
+landed after it. The reads of ``STATUS`` gave 0 in the cycle after ``W`` and 0x4 in
+the next one. Release 1.6 read ``stats_busy`` 1 in the cycle after ``W``
+after each of the 0 to 7 idle cycles, and 0 in the next, where its
+``stats_overrun`` was still clear (scratch runs of one trial each).
+
+.. list-table:: Length of the new runs alone (``make statsfix-run``)
+   :header-rows: 1
+
+   * - run
+     - simulated
+     - wall time
+   * - ``ring_behind_pass``
+     - 293.0 us (310,709 ``clk`` cycles)
+     - 0.9 s
+   * - ``unstarted_pass``
+     - 78.5 us (83,205 ``clk`` cycles)
+     - 0.6 s
+
+The read beside the solver, with the solver run and the words read after
+it, took ``ring_behind_pass`` from 157.3 us to 293.0 us. Most of the rest is
+ring commands, about 716 ``clk`` cycles each.
+
+Faults
+~~~~~~
+
+``make statsfix-bench-faults`` runs the 12 runs on release 1.6's RTL. It
+passes only if each new run stops on its own symptom (a word read back after
+a write behind a pass, or ``stats_busy`` set in a placed read of
+``STATUS``) and every other run passes. It did:
+
+.. code-block:: text
+
+   adapt-unstarted_pass: Frame start after 0 idle cycles, STATUS read at the write-back + 0: STATUS 00000800, stats_busy set
+   short_frames-ring_behind_pass: Read back u_acc_hi 255: segment 0 reads 468ff2df, written eee2363b
+
+``make statsfix-rtl-faults`` plants 10 faults in copies of release 1.7's RTL
+(statsfix/plant_fault.py) and runs all 12 runs on each. It fails unless each
+fault makes some run end with BENCH FAIL, and it also fails when a run ends
+without a verdict. All 10 were caught (1 min 50 s).
+Line numbers count scenario entries from 0 without comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs that fail
+     - first failure of the new run
+   * - ``waits_on_requests``: the ring waits on the pass's requests alone,
+       as in release 1.6
+     - ``short_frames-ring_behind_pass``
+     - ``u_acc_hi`` 255 written at ``W + 300`` (line 1190)
+   * - ``waits_for_lo_only``: only ``u_acc_lo`` waits for the whole pass
+     - ``short_frames-ring_behind_pass``
+     - the same
+   * - ``waits_for_hi_only``: only ``u_acc_hi`` waits for the whole pass
+     - ``short_frames-ring_behind_pass``
+     - ``u_acc_lo`` 255 written at ``W + 20`` (line 1348)
+   * - ``busy_unconnected``: the arbiter's ``stats_busy`` tied low
+     - ``short_frames-ring_behind_pass``, ``core_reset-sram_gate``,
+       ``ring_reset``
+     - line 1190
+   * - ``solver_not_waited``: the ring no longer waits for the solver's
+       request
+     - ``short_frames-ring_behind_pass``
+     - mode 0 left uncleared by the solver (line 2447)
+   * - ``stopped_start_runs``: a stopped start runs the pass for a cycle
+     - ``adapt-unstarted_pass``
+     - ``STATUS`` 0x800 in the first trial (line 266)
+   * - ``stopped_start_no_overrun``: a stopped start sets no
+       ``stats_overrun``
+     - ``workload``, ``adapt-unstarted_pass``, ``core_reset-sram_gate``
+     - ``STATUS`` 0 after the first trial (line 268)
+   * - ``every_start_overruns``: every start sets ``stats_overrun``
+     - 8 of 12
+     - in ``adapt``, before ``unstarted_pass`` starts
+   * - ``stop_window_ignored``: only a frame start in the trigger's own
+       cycle stops the start
+     - ``workload``, ``adapt-unstarted_pass``, ``core_reset-sram_gate``
+     - ``STATUS`` 0x800 in the first trial (line 266)
+   * - ``empty_stop_hangs``: a stopped pass that has fetched no pair never
+       ends
+     - ``adapt-unstarted_pass``
+     - ``STATUS`` 0x800 after the frame start after 8 idle cycles (line 4584)
+
+``solver_not_waited`` first survived every run, and the read beside the
+solver was added for it. It removes the term of the accumulator arbitration
+in which a mutant of release 1.3's ``--seed 2`` draw survived, since that
+needs a ring access in the very cycle of a solver access. That draw was not
+repeated on release 1.7.
+
+``make statsfix-bench-faults`` was seen to fail, as it should, with a copy of
+release 1.7's RTL in place of release 1.6's, where both new runs pass.
+
+Results
+~~~~~~~
+
+The figures below are from sign-off's lock, design, bench, coverage and
+mutant checks of goshawk_mfb-statsfix on release 1.7's sources
+(build/signoff/statsfix-bench-check, 20 min with 4 cores).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock
+     - 2 of 2 items, none of the 19 locked files changed
+   * - design
+     - 14 of 14 items, 12 runs
+   * - bench
+     - all 12 runs pass, 12.2 s of simulation, 8 cycles of latency and 128
+       cycles a frame
+   * - coverage
+     - 99.24% of lines (1,038 of 1,046), 98.69% of branches (528 of 535),
+       up from release 1.6's 98.66% and 97.76%
+   * - mutants, all modules
+     - 29 of 30 caught, as in release 1.6
+   * - mutants, control logic
+     - 19 of 20 caught (2 more proved equivalent), as in release 1.6
+
+The survivors are release 1.1's two, the redundant ``~solver_busy`` term of
+the statistics start and the lane gate's scan enable inverted. An earlier
+run of the same checks into the same folder, before the trials after 8 to
+10 idle cycles, caught 18 of 20 control mutants. The other survivor held the compare
+``pairs_fetched_q == 8'd0`` of the statistics unit's empty stop at 0, so
+that a stopped pass that has fetched no pair never ends. Release 1.6 ended
+every stopped start through that term, but release 1.7's stopped start
+never runs, and no earlier run puts a frame start where a started pass has
+fetched no pair yet. Those trials were added for it, and the same change is
+the fault ``empty_stop_hangs`` above.
+
+``make statsfix-bench`` passed all 12 runs on release 1.7's RTL (8 s), and
+``make statsfix-ci`` (model test, vectors, the two new runs alone and the
+runs on release 1.6's RTL) took 32 s.
+
+Misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~
+
+* The placements that meet release 1.6's free cycles (the writes to mode 0
+  at ``W + 2`` and ``W + 3``, mode 44 for the stop after 100 idle cycles, and
+  the read at ``W + 519`` beside the solver's clear) were measured in RTL
+  simulation, not derived from the specification. They check release 1.7's
+  rule wherever they fall, but if the pass's schedule or the solver's start
+  moved by a cycle they would miss the cycle that they were placed for, and
+  no check says that they still meet it.
+* The model accepts either outcome for an access executed up to 16 cycles
+  after ``W``, because the specification starts the pass within 16 cycles of
+  the write-back. Release 1.7's RTL starts it at ``W``, so from ``W + 1`` on
+  only the staging word is right, and a fault that let such an access land
+  before the pass would pass.
+* A frame start that stops a running pass is tried with a write waiting
+  behind it at one distance only, 100 idle cycles after the last beat, the
+  latest that the model accepts, and without one after 8 to 10 idle cycles.
+  A stop later in the pass, up to its last mode, is not simulated.
+* The wait for the whole pass shows in the words read back, not in the time
+  that a ring command takes. The three kinds of free cycle known from
+  release 1.6 are reached, but a grant in some other cycle of a pass would
+  show only if an access happened to be placed there.
+* The solver is met at its clear of mode 0 alone. A ring access beside a
+  solver read changes only the lags that the solver reads, which shows in
+  the taps of a solved mode only, and is not tried.
+* ``stats_overrun`` of a pass stopped before it starts is accepted either
+  way up to 3 cycles after ``W`` and required only by the next ``READ_REG``.
+  Release 1.7 shows it from the cycle after ``W + 1`` and release 1.6 one
+  cycle later, and neither edge is checked.
+* Release 1.6 raises ``stats_busy`` for one cycle, the one after ``W``, so
+  only the 8 reads executed there catch it, and the 8 of the next cycle
+  pass on release 1.6.
+* The stopped starts after 8 to 10 idle cycles leave the accumulators
+  open, so ``unstarted_pass`` compares no lag after them.
+* The new runs ran on the RTL alone, in the team's simulator and in
+  sign-off's bench. No netlist run of them was made, and sign-off's
+  gate-level check was not part of these runs.
+* The parts of ``ring_behind_pass`` that release 1.6 fails were seen to
+  fail alone only in scratch copies of the case. The committed run stops at
+  its first part there, and ``make statsfix-bench-faults`` checks that stop
+  alone.
