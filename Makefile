@@ -25,6 +25,8 @@ include metaltrial/metaltrial.mk
 include compact/compact.mk
 include swaphold/swaphold.mk
 include swaphold/bench.mk
+include statsfix/statsfix.mk
+include statsfix/bench.mk
 
 # Reference model and vectors
 model-test:
@@ -40,7 +42,7 @@ vectors-check:
 signoff-ci:
 	signoff run signoff/goshawk_mfb.toml --only lock,design,bench,coverage,mutants
 
-test: model-test vectors-check signoff-ci ci-flow equivalence early floorplan-check eco-ci grade-ci lowpower-ci spares-ci metaltrial-ci compact-ci swaphold-config-check swaphold-ci
+test: model-test vectors-check signoff-ci ci-flow equivalence early floorplan-check eco-ci grade-ci lowpower-ci spares-ci metaltrial-ci compact-ci swaphold-config-check swaphold-ci statsfix-config-check statsfix-ci statsfix-signoff-ci
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/eco $(BUILD)/g1150 $(BUILD)/lowpower $(BUILD)/spares $(BUILD)/metaltrial $(BUILD)/compact $(BUILD)/swaphold
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/eco $(BUILD)/g1150 $(BUILD)/lowpower $(BUILD)/spares $(BUILD)/metaltrial $(BUILD)/compact $(BUILD)/swaphold $(BUILD)/statsfix

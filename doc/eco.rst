@@ -289,10 +289,63 @@ its link on the chain, so only its D leaves the tie, and a kind may be kept
 to one region's islands. The trial's list gives the same final DEF as before
 (md5 ``a79d0d4c``).
 
+Release 1.7: the statistics mend, metal only
+============================================
+
+Release 1.7 mends two faults of the statistics unit on release 1.6 with
+release 1.6's spares and metal alone. The RTL change is
+``eco/statsfix_rtl.patch`` over release 1.6's sources. The arbiter's ring
+access to ``u_acc_lo`` and ``u_acc_hi`` waits on ``stats_busy`` in place of
+the pass's requests, because the pass reads a mode in one step and writes
+it back a step later with request-free cycles between, and a ring write
+granted in such a cycle was overwritten. A pass start that a frame start
+has already stopped sets ``stats_overrun`` without raising ``stats_busy``
+(specification, Statistics, and Memory access and arbitration).
+
+The change list
+---------------
+
+``eco/statsfix_changes.tsv`` names five spares of the statistics region,
+found by tracing release 1.6's final netlist. ``eco/statsfix_query.py``
+finds the nets and pins again before each layout run and stops it if the
+list names others (it fails on a list with one source or one pin wrong).
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spares
+     - connection
+   * - ring wait
+     - NOR2, NAND2
+     - ``_08105_`` is the OR3 of the init sweep, the solver's request and
+       the statistics request. It blocks the ring's take of ``u_acc_lo``
+       and ``u_acc_hi`` at pin A of two OR4s (``_39746_``, ``_39748_``),
+       and through an inverter it also forms the macros' enables. The two
+       OR4 pins move to sweep OR solver request OR running, a NOR2 of the
+       first two registers and a NAND2 with ``running_q``'s complement.
+       The statistics request implies running, so this is the RTL's
+       ``acc_free``, and the ring's take no longer waits on the request's
+       long cone. The enables keep ``_08105_``.
+   * - stopped start
+     - AO21, AO21, inverter
+     - ``_23695_`` is the pass start, and in a cycle of start the D net of
+       ``stop_q`` carries the stop condition (frame start or a recent frame
+       start, and not the reset). The overrun flop's D becomes its old D OR
+       start AND that, an AO21. The next state of ``running_q`` is an OA331
+       (``_68363_``) whose input C1 is the reset's complement. C1 moves to
+       NOT(reset OR start AND the stop condition), an AO21 and an inverter,
+       so a stopped start leaves the unit idle.
+
+The stage took the NOR2, NAND2, one AO21 and the inverter from
+``spare_statistics_0`` (10 to 15 um from the cells that they feed) and the
+other AO21 from ``spare_statistics_1``, 11 um from ``overrun_q``, since an
+island has one AO21.
+
 Spares used and left
 --------------------
 
-Release 1.5 keeps release 1.4's 40 islands. After release 1.6:
+Release 1.5 keeps release 1.4's 40 islands. After release 1.7:
 
 .. list-table:: Spares used / left, by region and kind
    :header-rows: 1
@@ -334,12 +387,12 @@ Release 1.5 keeps release 1.4's 40 islands. After release 1.6:
      - 0 / 32
      - 0 / 8
      - 0 / 16
-     - 0 / 24
-     - 0 / 24
-     - 0 / 24
+     - 1 / 23
+     - 1 / 23
+     - 1 / 23
      - 0 / 8
      - 0 / 16
-     - 0 / 8
+     - 2 / 6
      - 0 / 8
    * - solver (12)
      - 0 / 48
@@ -380,4 +433,8 @@ inverters, two NAND2, two NOR2, two buffers and its AO21, and no AO22 or
 OA21. ``spare_control_0`` has left four flops and everything but one NAND2
 and one inverter. ``spare_control_2`` and ``spare_control_3`` are whole.
 The next control fix that needs an AO22 or OA21 takes it from island 0, 2
-or 3.
+or 3. Release 1.7 used no spare of the control region.
+``spare_statistics_0`` has left its flops, clock gate, XOR2s, AO22, OA21
+and buffers, two inverters, two NAND2 and two NOR2, and no AO21;
+``spare_statistics_1`` everything but its AO21. The other six statistics
+islands are whole.

@@ -209,9 +209,11 @@ early: $(PLACED_DEF)
 # (spares/spares.mk), then for the metal-only trial on release 1.4
 # (metaltrial/metaltrial.mk), which is not a release but an ECO with a
 # configuration of its own, then for the compact die of release 1.5
-# (compact/compact.mk), and last for the held swap of release 1.6, a
-# metal-only change of release 1.5 (swaphold/swaphold.mk). All run to the
-# end, one after the other; any failing fails the target.
+# (compact/compact.mk), then for the held swap of release 1.6, a metal-only
+# change of release 1.5 (swaphold/swaphold.mk), and last for the statistics
+# mend of release 1.7, a metal-only change of release 1.6
+# (statsfix/statsfix.mk). All run to the end, one after the other; any
+# failing fails the target.
 SIGNOFF_SCRIPTS ?= own-signoff
 SIGNOFF_JOBS ?= $(FLOW_THREADS)
 SIGNOFF_ARGS ?=
@@ -226,6 +228,7 @@ signoff: $(FINAL_GDS) $(NETLIST)
 	$(MAKE) --no-print-directory metaltrial-signoff metaltrial-own-signoff || status=1; \
 	$(MAKE) --no-print-directory compact-signoff compact-own-signoff || status=1; \
 	$(MAKE) --no-print-directory swaphold-signoff swaphold-own-signoff || status=1; \
+	$(MAKE) --no-print-directory statsfix-signoff statsfix-own-signoff || status=1; \
 	exit $$status
 
 # Timing alone between layouts
