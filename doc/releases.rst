@@ -1,12 +1,15 @@
 Goshawk-MFB releases
 ====================
 
-Goshawk-MFB has been released five times on the same 3:2 die, pins and
-supply pins. Release 1.0 is the block as specified. Release 1.1 adds the
-command clamp as an ECO on 1.0's final layout, release 1.2 is 1.1's function
-placed and routed afresh at an 869 ps clock, release 1.3 is 1.1's function
-with each SRAM clocked through a gate of its own, placed and routed afresh at
-943 ps, and release 1.4 is release 1.3 with spare cells in its base layers.
+Goshawk-MFB has been released eight times. Release 1.0 is the block as
+specified. Release 1.1 adds the command clamp as an ECO on 1.0's final
+layout, release 1.2 is 1.1's function placed and routed afresh at an 869 ps
+clock, release 1.3 is 1.1's function with each SRAM clocked through a gate
+of its own, placed and routed afresh at 943 ps, and release 1.4 is release
+1.3 with spare cells in its base layers. These five share one 3:2 die, pins
+and supply pins. Release 1.5 is release 1.4 on a die 10% smaller, release
+1.6 adds ``CONTROL.swap_hold`` to 1.5 with spares and metal alone, and
+release 1.7 mends two faults of the statistics unit on 1.6 the same way.
 The run table and the records of the runs that decided something are in
 runs/.
 
@@ -18,6 +21,28 @@ of 224.100 x 149.580 um (33,520.9 um2) from the scan-mapped netlist at 56%
 starting utilization and 3:2, in a die of 229.284 x 152.820 um (35,039.2
 um2), also 3:2 (floorplan). After the freeze an RTL change needs a reason
 from a report, a review or a failing test.
+
+Known faults
+------------
+
+Releases 1.0 to 1.6 have two faults of the statistics unit. Both lie in the
+frozen RTL, and release 1.7 mends them (Release 1.7 below).
+
+* A ring ``WRITE_SRAM`` to ``u_acc_lo`` or ``u_acc_hi`` that ends ``OK``
+  while a statistics pass runs can be lost. The arbiter lets the ring into an
+  accumulator macro in any cycle in which the pass makes no request, but the
+  pass reads a mode one step before it writes the mode back, with such cycles
+  between, and its write of the old sum plus the products then overwrites the
+  ring's word. Mode 0 loses a write granted as the pass begins, the last mode
+  of a pass one granted at its end or when a frame start stops it, and the
+  mode in hand one granted while the pass stalls on a history fetch. A write
+  to any other mode lands before or after that mode's update, as specified.
+  On these releases, clear ``adapt_enable`` and wait for ``stats_busy`` to
+  read 0 before a ring write to an accumulator macro.
+* For a pass that a frame start stopped before it started,
+  ``STATUS.stats_busy`` reads 1 for one or two cycles from the pair-127
+  write-back. No mode is updated and the pass does not count, as
+  specified. Only the status is wrong.
 
 Release 1.0
 -----------
@@ -116,6 +141,9 @@ these reasons:
 
 Open in release 1.0:
 
+* The two known faults of the statistics unit (Known faults): a ring write to
+  an accumulator macro during a pass can be lost, and ``stats_busy`` pulses
+  for a pass stopped before it starts.
 * Global routing ends 11 tracks over the derated capacity on 11 gcell edges
   (L65), against 6 on 6 in L22. The overflow sits on the grid's M5 strap
   columns in the upper band and at the corners of the history mouth, where
@@ -217,6 +245,9 @@ and the ECO on it, and proves the ECO's final netlist equal to the patched RTL.
 
 Open in release 1.1, besides what 1.0 leaves open:
 
+* The two known faults of the statistics unit (Known faults): a ring write to
+  an accumulator macro during a pass can be lost, and ``stats_busy`` pulses
+  for a pass stopped before it starts.
 * The incremental global route reports only the nets that it routes. The
   overflow figure comes from a full route of each final placement, which
   varies from run to run of the router by more than the ECO's change.
@@ -315,6 +346,9 @@ commits after b28d8d8 change records and the README only.
 
 Open in release 1.2:
 
+* The two known faults of the statistics unit (Known faults): a ring write to
+  an accumulator macro during a pass can be lost, and ``stats_busy`` pulses
+  for a pass stopped before it starts.
 * Global routing ends 6 tracks over the flow's derated capacity on 6 gcell
   edges, each one over with free tracks left, on the M5 strap columns where
   lane 1's read data run east. Detailed routing closes with no marker.
@@ -442,6 +476,9 @@ goshawk_mfb-lowpower (30 passed each), and the project's own sign-off 24 of
 Open in release 1.3, besides the items of 1.0 and 1.1 on the RTL, the bench and
 the SRAM views:
 
+* The two known faults of the statistics unit (Known faults): a ring write to
+  an accumulator macro during a pass can be lost, and ``stats_busy`` pulses
+  for a pass stopped before it starts.
 * Global routing ends 3 tracks over on 3 edges, not zero. L75 left out the
   rails' via stacks under every second M5 strap pair in lane 1's rows; the
   overflow moved 1 um east and grew to 4 on 4, so the change was not kept.
@@ -605,6 +642,9 @@ to L79's row (L82).
 
 Open in release 1.4, besides the items of 1.3:
 
+* The two known faults of the statistics unit (Known faults): a ring write to
+  an accumulator macro during a pass can be lost, and ``stats_busy`` pulses
+  for a pass stopped before it starts.
 * Global routing ends 9 tracks over on 9 edges, against 3 for release 1.3,
   and the aim of none is not met. Five are on the strap column at x = 83.8
   um that carried 1.3's overflow; one lies 1.2 um from an island. The count
@@ -733,6 +773,9 @@ and runs its early sign-off.
 Open in release 1.5, besides the items of 1.3 and 1.4 on the RTL, bench and
 SRAM gates:
 
+* The two known faults of the statistics unit (Known faults): a ring write to
+  an accumulator macro during a pass can be lost, and ``stats_busy`` pulses
+  for a pass stopped before it starts.
 * The static drop is 1.17% on VDD, the highest of any release (1.4: 0.37%),
   worst at the SRAM clock tap buffers beside the tree's root, where the
   rails are fed every 10.8 um. The chip's grid has 0.83% left above the
@@ -823,6 +866,9 @@ Open in release 1.6, besides release 1.5's items (which stand, since the
 base layers are release 1.5's) and those of 1.3 and 1.4 on the RTL, bench
 and SRAM gates:
 
+* The two known faults of the statistics unit (Known faults): a ring write to
+  an accumulator macro during a pass can be lost, and ``stats_busy`` pulses
+  for a pass stopped before it starts.
 * The band of the specification rests on its arithmetic and on the
   single-bank latency that the bench checks with ideal clocks. Sixteen
   banks, clock skew between them and a synchronizer that samples in its
@@ -845,3 +891,89 @@ DRC draws: ``SIGNOFF PASS`` for goshawk_mfb (29 passed) and the six other
 configurations and the trial (30 passed each), and the project's own
 sign-off 24 of 24 for each. Its eight final DEFs equal the working tree's
 byte for byte.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with the two known faults of the statistics unit
+mended (Known faults above): a ring access to ``u_acc_lo`` or ``u_acc_hi``
+waits for as long as a pass runs, and a pass that a frame start stopped
+before it started keeps ``stats_busy`` low (specification, Statistics, and
+Memory access and arbitration). Nothing else in the function changes,
+except that ``stats_overrun`` of such a stopped pass is set one cycle
+earlier, within the specification's 4 cycles. It is made with five of
+release 1.6's spares and metal alone, so the chip keeps release 1.5's slot,
+LEF and base layers (doc/eco.rst, Release 1.7; run L92). Its sign-off
+configuration is ``goshawk_mfb-statsfix``: the locked limits, a frozen table
+that keeps release 1.6's ports, pins, pin order, outline and base layers,
+and the goals of release 1.6.
+
+.. list-table:: Release 1.7 against its targets (L92)
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - 1.6 (L89)
+     - 1.7
+   * - cells added, removed, resized, moved
+     - 0
+     - -
+     - 0, 0, 0, 0 (five spares connected, 17 nets with new wires)
+   * - ports, pins, pin order, outline, base layers
+     - release 1.6's
+     - -
+     - frozen check passes; LEF byte for byte release 1.5's
+   * - setup slack, ``func``, at SS / TT / FF
+     - 0 ps
+     - +59.7 / +293.6 / +402.1 ps
+     - +59.7 / +293.5 / +402.0 ps
+   * - hold slack, at FF / TT / SS
+     - 0 ps
+     - +21.9 / +31.6 / +49.3 ps
+     - the same
+   * - worst path through the new logic, setup at SS, hold at FF
+     - 0 ps
+     - -
+     - +155.3 ps (the solver's request to ``u_acc_lo`` write data
+       through the ring wait), +69.7 ps (into ``overrun_q``)
+   * - power on the workload at TT, static drop VDD / VSS
+     - 28.0 mW, 2%
+     - 23.120 mW, 1.171% / 0.788%
+     - 23.119 mW, 1.171% / 0.788%
+   * - bench, coverage, mutants all and control
+     - 90%, 90%, 85%, 70%
+     - 12 runs, 98.66% / 97.76%, 29 of 30, 19 of 20
+     - 12 runs, 99.24% / 98.69%, 29 of 30, 19 of 20
+   * - DRC
+     - 0 judged markers
+     - 206 of 330 windows (L90)
+     - all 15 windows that the change touches, in the default draw and
+       seeds 13 and 37, 0 judged markers (L92)
+
+``make statsfix-final`` builds the release in release 1.5's folder, ``make
+statsfix-views`` its views, ``make statsfix-compare`` compares its GDS and
+timing models with release 1.6's, ``make statsfix-paths`` reports the paths
+that it rewires, and ``make statsfix-layout-picture`` draws it. In CI,
+``make statsfix-ci`` runs the model test, the cases, the two new runs and the
+whole bench on release 1.6's RTL, where each new run must fail on its own
+fault, and ``make statsfix-signoff-ci`` runs sign-off's lock, design, bench,
+coverage and mutant groups on ``goshawk_mfb-statsfix``. ``make
+statsfix-rtl-faults`` plants ten faults in the mended logic, and the bench
+catches each (doc/verification.rst, Release 1.7).
+
+Open in release 1.7, besides release 1.6's items (which stand, since the
+base layers and the rest of the metal are release 1.6's):
+
+* A ring access to an accumulator macro now waits for a whole pass, about
+  530 cycles, where releases up to 1.6 let it in early; the interface has
+  always allowed that wait.
+* The tests place ring commands at cycles measured on release 1.6's RTL
+  (``W + 2``, ``W + 3``, mode 44 of a stopped pass, ``W + 519`` beside the
+  solver). Nothing checks that they still meet those cycles if the pass's
+  schedule moves. The model accepts either outcome for an accumulator access
+  up to 16 cycles after the write-back, while the RTL starts the pass at it,
+  so a fault that let an access in early in that window would pass.
+* Stops later in a pass, the solver's read cycle (only its clear is met)
+  and the edge at which ``stats_overrun`` sets are not tested.
+* DRC checked the 15 windows of the change and the default draw; the rest of
+  the die is release 1.6's and was not drawn again.

@@ -1019,6 +1019,17 @@ the tracks over the capacity for each draw, and setup and hold are draw 1's.
      - 0
      - 19,542
      - 45,643
+   * - L92
+     - release 1.7: five spares of L89 wired by the metal-only stage
+       (`l92_statsfix.rst`)
+     - GDS, whole sign-off
+     - +45.3, as L87's final report
+     - 0
+     - -
+     - 462 um routed incrementally
+     - 0
+     - 19,542
+     - 45,643
 
 L12 repeats L10 from the floorplan on, at 8 threads, with the tree's options
 moved into the tools' make include: its final DEF is equal to L10's byte for
@@ -1029,7 +1040,7 @@ cells and 6,243 registers as L2's, its DEF was equal to L12's byte for byte
 and its GDS to L18's shape for shape. L2 to L22 share L2's netlist.
 
 The speed grade's final layout is L69; L71 and L73 rebuilt it with the same
-DEF. Release 1.3's final layout is L74; L76 signed it off and L77 rebuilt it with the same DEF. Release 1.4's final layout is L78; L80 signed it off, and L81 and L82 rebuilt it with the same DEF. Release 1.5's final layout is L87, signed off in the same run; L88 rebuilt it from a clean clone with the same DEF. Release 1.6's final layout is L89, made from L87's database by the metal-only stage; L91 rebuilt it from a clean clone with the same DEF.
+DEF. Release 1.3's final layout is L74; L76 signed it off and L77 rebuilt it with the same DEF. Release 1.4's final layout is L78; L80 signed it off, and L81 and L82 rebuilt it with the same DEF. Release 1.5's final layout is L87, signed off in the same run; L88 rebuilt it from a clean clone with the same DEF. Release 1.6's final layout is L89, made from L87's database by the metal-only stage; L91 rebuilt it from a clean clone with the same DEF. Release 1.7's final layout is L92, made from L89's database by the metal-only stage.
 
 The final layout is L65; L66 rebuilt it from a clean clone of the release
 commit with the same DEF. Sign-off's own timing of it, on its extraction at all

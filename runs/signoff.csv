@@ -104,6 +104,21 @@ goshawk_mfb-spares,setup_slack_ns,0.066604
 goshawk_mfb-spares,synth_cells,35223
 goshawk_mfb-spares,timed_endpoints,28920
 goshawk_mfb-spares,wire_length_um,579557
+goshawk_mfb-statsfix,bench_frame_cycles,128
+goshawk_mfb-statsfix,bench_latency_cycles,8
+goshawk_mfb-statsfix,cell_area_um2,6326.8
+goshawk_mfb-statsfix,core_area_um2,30024.9
+goshawk_mfb-statsfix,die_area_um2,31431.4
+goshawk_mfb-statsfix,excepted_endpoints,348
+goshawk_mfb-statsfix,exceptions,12
+goshawk_mfb-statsfix,hold_slack_ns,0.021889
+goshawk_mfb-statsfix,max_delays_ns,0.943
+goshawk_mfb-statsfix,period_ns,0.943
+goshawk_mfb-statsfix,power_mw,23.1192
+goshawk_mfb-statsfix,setup_slack_ns,0.059696
+goshawk_mfb-statsfix,synth_cells,35359
+goshawk_mfb-statsfix,timed_endpoints,28922
+goshawk_mfb-statsfix,wire_length_um,600317
 goshawk_mfb-swaphold,bench_frame_cycles,128
 goshawk_mfb-swaphold,bench_latency_cycles,8
 goshawk_mfb-swaphold,cell_area_um2,6326.8
