@@ -1069,6 +1069,41 @@ that catches the update in some banks and not in others leaves those banks
 held. A core reset of one bank clears its bit, its armed swap and both its
 tap sets, so that bank runs on the default taps until its next solver run.
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with the statistics unit's two faults mended
+(doc/releases.rst, Known faults), made with five of release 1.6's spare
+cells and metal alone (doc/eco.rst, Release 1.7). The chip keeps release
+1.5's slot, LEF and base layers, and only the masks of M2 to M7 and V1 to V6
+change against release 1.6.
+
+.. list-table:: What changes for the chip in release 1.7
+   :header-rows: 1
+
+   * - view or figure
+     - change
+   * - GDS
+     - 12 of 42 layers differ from release 1.6's (``make
+       statsfix-compare``): M2 to M7 and V1 to V6. The changed wires lie in
+       the statistics region, between x = 24 and 82 um and y = 2 and 45 um.
+   * - LEF
+     - byte for byte release 1.5's
+   * - netlist, SPEF
+     - five spares of the statistics region connected, 16 nets routed
+       again, no cell added, removed, resized or moved
+   * - Liberty
+     - the same pins and arcs, each within 0.1 ps of release 1.6's at SS,
+       TT and FF (build/statsfix/reports/liberty_arcs.txt)
+   * - scan chains
+     - the same chains, flops and order
+   * - software
+     - a ring ``READ_SRAM`` or ``WRITE_SRAM`` of ``u_acc_lo`` or
+       ``u_acc_hi`` waits until a running statistics pass ends, about 530
+       cycles at most, and a write is never lost. Software written for the
+       known fault of earlier releases (clear ``adapt_enable`` and wait for
+       ``stats_busy`` low) still works.
+
 Known limits
 ------------
 
