@@ -1437,9 +1437,9 @@ Misses and weaknesses
   pass on release 1.6.
 * The stopped starts after 8 to 10 idle cycles leave the accumulators
   open, so ``unstarted_pass`` compares no lag after them.
-* The new runs ran on the RTL alone, in the team's simulator and in
-  sign-off's bench. No netlist run of them was made, and sign-off's
-  gate-level check was not part of these runs.
+* The project's own targets run the new runs on the RTL alone. Sign-off's
+  gate-level check of L92 ran both, with the ten others, on the synthesized
+  and the final netlist from four starts each, and all passed.
 * The parts of ``ring_behind_pass`` that release 1.6 fails were seen to
   fail alone only in scratch copies of the case. The committed run stops at
   its first part there, and ``make statsfix-bench-faults`` checks that stop
