@@ -977,3 +977,13 @@ base layers and the rest of the metal are release 1.6's):
   and the edge at which ``stats_overrun`` sets are not tested.
 * DRC checked the 15 windows of the change and the default draw; the rest of
   the die is release 1.6's and was not drawn again.
+
+The release commit of 1.7 is 7bd1413, tag ``v1.7``. A fresh clone of it
+beside the locked limits, with an empty build folder and HOME unset, ran
+``make statsfix-signoff statsfix-own-signoff SIGNOFF_ARGS=--release`` in 43
+minutes (L93): ``SIGNOFF PASS goshawk_mfb-statsfix`` with 30 checks, its
+figures those of L92's record, and the project's own sign-off 24 of 24. Its
+final DEFs of 1.5, 1.6 and 1.7 equal the working tree's byte for byte. A
+whole ``make signoff SIGNOFF_ARGS=--release`` of the same commit in another
+clone had signed off 1.0 to 1.5 and the trial, with the DEFs of L91, when
+L93 was written.

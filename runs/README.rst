@@ -1030,6 +1030,16 @@ the tracks over the capacity for each draw, and setup and hold are draw 1's.
      - 0
      - 19,542
      - 45,643
+   * - L93
+     - release run of 1.7 from clean clones of 7bd1413 (`l93_release_signoff.rst`)
+     - GDS, whole sign-off of 1.7; of 1.0 to 1.5 and the trial in a second clone
+     - as L92
+     - 0
+     - -
+     - as L92
+     - 0
+     - 19,542
+     - 45,643
 
 L12 repeats L10 from the floorplan on, at 8 threads, with the tree's options
 moved into the tools' make include: its final DEF is equal to L10's byte for
@@ -1040,7 +1050,7 @@ cells and 6,243 registers as L2's, its DEF was equal to L12's byte for byte
 and its GDS to L18's shape for shape. L2 to L22 share L2's netlist.
 
 The speed grade's final layout is L69; L71 and L73 rebuilt it with the same
-DEF. Release 1.3's final layout is L74; L76 signed it off and L77 rebuilt it with the same DEF. Release 1.4's final layout is L78; L80 signed it off, and L81 and L82 rebuilt it with the same DEF. Release 1.5's final layout is L87, signed off in the same run; L88 rebuilt it from a clean clone with the same DEF. Release 1.6's final layout is L89, made from L87's database by the metal-only stage; L91 rebuilt it from a clean clone with the same DEF. Release 1.7's final layout is L92, made from L89's database by the metal-only stage.
+DEF. Release 1.3's final layout is L74; L76 signed it off and L77 rebuilt it with the same DEF. Release 1.4's final layout is L78; L80 signed it off, and L81 and L82 rebuilt it with the same DEF. Release 1.5's final layout is L87, signed off in the same run; L88 rebuilt it from a clean clone with the same DEF. Release 1.6's final layout is L89, made from L87's database by the metal-only stage; L91 rebuilt it from a clean clone with the same DEF. Release 1.7's final layout is L92, made from L89's database by the metal-only stage; L93 rebuilt it from a clean clone with the same DEF.
 
 The final layout is L65; L66 rebuilt it from a clean clone of the release
 commit with the same DEF. Sign-off's own timing of it, on its extraction at all
