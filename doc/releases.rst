@@ -985,5 +985,7 @@ minutes (L93): ``SIGNOFF PASS goshawk_mfb-statsfix`` with 30 checks, its
 figures those of L92's record, and the project's own sign-off 24 of 24. Its
 final DEFs of 1.5, 1.6 and 1.7 equal the working tree's byte for byte. A
 whole ``make signoff SIGNOFF_ARGS=--release`` of the same commit in another
-clone had signed off 1.0 to 1.5 and the trial, with the DEFs of L91, when
-L93 was written.
+clone ended in ``SIGNOFF PASS`` for all nine configurations (29 checks for
+goshawk_mfb, 30 for each other) and own sign-off 24 of 24 each, in 250
+minutes beside CI and the first clone, with every final DEF equal to L91's
+and the working tree's.

@@ -1032,7 +1032,7 @@ the tracks over the capacity for each draw, and setup and hold are draw 1's.
      - 45,643
    * - L93
      - release run of 1.7 from clean clones of 7bd1413 (`l93_release_signoff.rst`)
-     - GDS, whole sign-off of 1.7; of 1.0 to 1.5 and the trial in a second clone
+     - GDS, whole sign-off of every configuration
      - as L92
      - 0
      - -

@@ -27,9 +27,8 @@ Release 1.7's sign-off compared its figures with L92's row of
 runs/signoff.csv and found the same ones, and the mutants left release
 1.1's two survivors.
 
-The whole run had, when this record was written (3 hours 32 minutes in),
-signed off releases 1.0 to 1.5 and the metal-only trial, each with its own
-sign-off at 24 of 24:
+The whole run ended with exit 0 after 249 minutes 40 seconds and signed off
+all nine configurations, each with the project's own sign-off at 24 of 24:
 
 .. code-block:: text
 
@@ -40,9 +39,11 @@ sign-off at 24 of 24:
    SIGNOFF PASS goshawk_mfb-spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS goshawk_mfb-metaltrial: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS goshawk_mfb-compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS goshawk_mfb-swaphold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS goshawk_mfb-statsfix: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Releases 1.6 and 1.7 were still to come in it; 1.7 is signed off by the
-second clone.
+Its time is that of a shared machine: CI ran beside it for 50 minutes and
+the second clone for 43.
 
 Every final DEF that the clones wrote equals the earlier one byte for byte:
 
@@ -78,7 +79,7 @@ Every final DEF that the clones wrote equals the earlier one byte for byte:
      - the working tree, both clones
    * - 1.7
      - 20356ebf
-     - the working tree (L92), second clone
+     - the working tree (L92), both clones
 
 CI on a clean clone of bb20aad (the release commit with the integration
 notes) passed in 50 minutes 21 seconds beside the whole run, against an aim
